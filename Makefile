@@ -37,7 +37,7 @@ own-tests-bad:
 include flow/flow.mk
 include scripts/checks.mk
 
-CI_TARGETS = bench mutants model-test own-tests own-tests-bad ci-flow flow-checks-bad check-floorplan-bad
+CI_TARGETS = bench coverage mutants model-test own-tests own-tests-bad ci-flow flow-checks-bad check-floorplan-bad
 
 ci:
 	bash scripts/run_checks.sh $(CI_TARGETS)

@@ -39,15 +39,9 @@ set_output_delay -clock rpt_clk -min 0.0 $report_outputs
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_clk -max 30.0 $spi_inputs
 set_input_delay -clock spi_clk -min 0.0 $spi_inputs
-# miso is launched on the falling edge and sampled by the host on the next rising edge, 20 ns of which are the host's.
+# miso changes after the rising edge that samples the bit before it, and the host takes 20 ns before the next rising edge.
 set_output_delay -clock spi_clk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
-
-# The first falling sck edge of a frame follows its first rising edge, so cs_n releases the falling-edge miso register one and a half periods ahead of that edge, not half a period.
-# The testbench asserts that every frame starts with a rising sck edge.
-set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_clk]
-# hold stays at the falling edge before the frame's first rising edge
-set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_clk]
 
 # asynchronous pins
 # rst_n only reaches reset synchronizers and the spi holding registers, so its release is bounded to one core period instead of timed against a clock

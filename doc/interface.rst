@@ -68,7 +68,7 @@ clock named in the table.
    * - ``spi_miso``
      - out
      - ``spi_sck``
-     - SPI data out, changes on the falling edge
+     - SPI data out, changes after the rising edge
    * - ``irq``
      - out
      - async
@@ -165,8 +165,8 @@ SPI port
 --------
 
 The port is an SPI slave in mode 0 (clock idle low, data sampled on the rising
-edge, changed on the falling edge), most significant bit first. A frame is
-exactly 24 bits while ``spi_cs_n`` is low:
+edge), most significant bit first. A frame is exactly 24 bits while
+``spi_cs_n`` is low:
 
 .. list-table::
    :header-rows: 1
@@ -197,12 +197,13 @@ ignored leaves the returned address and data as they were.
 
 ``spi_cs_n`` must stay high for at least 50 ns between frames. ``spi_miso``
 is driven while ``spi_cs_n`` is low and is low otherwise (the pad has no
-tri-state). The host takes 40% of the 50 ns period on each side. Its first
-bit is valid 20 ns before the first rising edge of ``spi_sck``, and each
-later bit changes after a falling edge and is valid 20 ns before the next
-rising edge, so the chip has 5 ns from the falling edge at 20 MHz.
-``spi_mosi`` and ``spi_cs_n`` must be valid 20 ns before the rising edge of
-``spi_sck``.
+tri-state). The host changes ``spi_mosi`` on the falling edge of
+``spi_sck``, and ``spi_mosi`` and ``spi_cs_n`` must be valid 20 ns before the
+rising edge. The chip changes ``spi_miso`` after the rising edge that samples
+the bit before it, so the host must need no hold time on ``spi_miso``. Bit
+23 is valid from the start of the frame, and each later bit is valid 20 ns
+before the rising edge that samples it, which leaves the chip 30 ns of the
+50 ns period at 20 MHz. The host takes 40% of the period on each side.
 
 Registers
 ---------

@@ -437,6 +437,14 @@ registers, so a frame received partly during reset is ignored. The core takes
 the request through a toggle synchronizer. In test mode the synchronizers and
 the ``spi_cs_n`` clear are bypassed so that scan controls every reset.
 
+In scan shift the tester drives its pins against the ``clk`` pad's edge with
+no minimum delay, while the tree clocks the registers 1.3 to 3 ns later. Each
+tester input whose hold or removal check fails after the tree (``rst_n``,
+``scan_en``, the sample pins and the SPI inputs) gets a chain of delay cells
+right after its pad, counted from its own slack at the slow and fast corners.
+In functional mode these chains only add to paths that have tens of ns to
+spare.
+
 Pins and floorplan
 ------------------
 
@@ -520,7 +528,11 @@ Regions
 
 Macros are placed R0 or MX, so their supply pins stay upright on Metal4.
 Every pin edge faces a channel of at least 60 um with rows, which holds the
-capture and write registers. The clock reaches the correlator along the south
+capture and write registers. Rows stop 2 um short of every macro, because a
+row that abuts an SRAM puts its well, implant and Metal1 rail shapes against
+the SRAM's own. Each channel is therefore 17 rows high, and the 16 rows that
+remain give 60.48 um. The capture registers of each macro are placed in the
+first rows in front of its pins, each near its own A_DOUT pin. The clock reaches the correlator along the south
 band and the macros through the east column and the channels, so it crosses
 no macro. The core supply pads sit next to the correlator.
 

@@ -178,13 +178,12 @@ on the synthesised netlist from three random starts and from all ones.
 Timing exceptions
 -----------------
 
-The func constraints give ``spi_cs_n`` to the falling-edge ``spi_miso``
-register a multicycle path of 2. It holds only if every frame starts with a
-rising ``spi_sck`` edge (mode 0, clock idle low). The testbench asserts that
-on every frame of every run: a falling edge of ``spi_sck`` after ``spi_cs_n``
-falls and before the first rising edge is an error. A copy of the SPI host
-that idles the clock high made the ``spi`` run report that error on every
-frame, and the committed host passes.
+The constraints hold no multicycle path and no false path inside one
+clock. ``spi_miso`` changes after the rising ``spi_sck`` edge, so
+``spi_cs_n`` reaches only rising-edge registers and needs no multicycle path.
+The testbench still asserts mode 0 on every frame of every run: a falling
+edge of ``spi_sck`` after ``spi_cs_n`` falls and before the first rising
+edge is an error.
 
 Workload figures
 ----------------

@@ -30,33 +30,9 @@ proc clock_arrivals {pins} {
   return $arrivals
 }
 
-# falling-edge branches
-# The clk pad passes a falling edge 1.2 ns later than a rising one, so the falling-edge SPI flop would be clocked far
-# behind the other registers in scan shift. Its inverter moves from the leaf of the SPI tree to the tree's root.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [lsearch -exact [lmap iterm [$output getITerms] {[$iterm getMTerm] getName}] CLK] < 0} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set root $input
-  while {[set driver [$root getFirstOutput]] ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
-    set root [[[$driver getInst] findITerm A] getNet]
-  }
-  if {$root ne $input} {
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $root
-    incr moved
-  }
-}
-puts "clock inverters moved to their tree's root: $moved"
-
 # The tree builder leaves a few buffers above the fanout limit where it splits macros from registers. Each such
-# buffer is cloned, and its loads are shared out by position.
+# buffer is cloned, and its loads are shared out by position. A macro's A_CLK and A_BIST_CLK move as one load, since
+# the Liberty times A_DOUT from A_CLK only and both pins must stay on one net.
 set fanout_limit 8
 set clones 0
 foreach inst [$block getInsts] {
@@ -68,19 +44,35 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL"} {
     continue
   }
-  set loads {}
+  set units [dict create]
+  set pins 0
   foreach iterm [$output getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x]
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
     }
+    lassign [$iterm getAvgXY] found x y
+    set key [expr {[[[$iterm getInst] getMaster] isBlock] ? [[$iterm getInst] getName] : $iterm}]
+    if {![dict exists $units $key]} {
+      dict set units $key [list $x]
+    }
+    dict lappend units $key $iterm
+    incr pins
   }
-  if {[llength $loads] <= $fanout_limit} {
+  if {$pins <= $fanout_limit} {
     continue
   }
-  set loads [lsort -integer -index 1 $loads]
-  set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+  set loads {}
+  set paired 0
+  dict for {key unit} $units {
+    lappend loads $unit
+    if {[llength $unit] > 2} {
+      set paired 1
+    }
+  }
+  set loads [lsort -real -index 0 $loads]
+  set groups [expr {int(ceil($pins / double($fanout_limit - $paired)))}]
   lassign [$inst getLocation] x y
+  set nets [list $output]
   for {set group 1} {$group < $groups} {incr group} {
     set name [$inst getName]_split_$group
     set clone [odb::dbInst_create $block $master $name]
@@ -90,15 +82,50 @@ foreach inst [$block getInsts] {
     [$clone findITerm X] connect $net
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
-    foreach load [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]] {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
+    lappend nets $net
     incr clones
+  }
+  set counted 0
+  foreach unit $loads {
+    set net [lindex $nets [expr {$counted * $groups / $pins}]]
+    foreach iterm [lrange $unit 1 end] {
+      if {$net ne $output} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr counted
+    }
   }
 }
 puts "clock buffers cloned for fanout: $clones"
+
+# The tree builder takes A_CLK and A_BIST_CLK as two sinks and can hang them on different leaves. One pin joins the
+# other's net, A_BIST_CLK unless A_CLK's leaf is full.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_net [[$inst findITerm A_CLK] getNet]
+  set bist_pin [$inst findITerm A_BIST_CLK]
+  if {$clock_net eq "NULL" || [$bist_pin getNet] eq $clock_net} {
+    continue
+  }
+  set bist_net [$bist_pin getNet]
+  set moving $bist_pin
+  set target $clock_net
+  if {[llength [lsearch -all [lmap iterm [$clock_net getITerms] {$iterm getIoType}] INPUT]] >= $fanout_limit} {
+    set moving [$inst findITerm A_CLK]
+    set target $bist_net
+  }
+  if {[llength [lsearch -all [lmap iterm [$target getITerms] {$iterm getIoType}] INPUT]] >= $fanout_limit} {
+    error "[$inst getName]: both clock pins' nets are at the fanout limit"
+  }
+  $moving disconnect
+  $moving connect $target
+  incr joined
+}
+puts "macro BIST clock pins joined to A_CLK: $joined"
 
 # taps and their registers
 set taps {}

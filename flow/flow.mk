@@ -36,13 +36,22 @@ floorplan: sram-views
 place: sram-views
 	$(ORFS) place
 
+# The scan shift hold step rewrites 4_cts.odb in a session with the scan_shift constraints, once for each new tree.
+SCAN_HOLD_LOG = $(FLOW_LOGS)/4_2_scan_hold.log
+
 cts: sram-views
 	$(ORFS) cts
+	if [ ! -f $(SCAN_HOLD_LOG) ] || [ $(FLOW_RESULTS)/4_1_cts.odb -nt $(SCAN_HOLD_LOG) ]; then \
+		rm -f $(SCAN_HOLD_LOG); \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_hold.tcl RUN_LOG_NAME_STEM=4_2_scan_hold \
+			FLOW_SCAN_SDC=$(CURDIR)/constraints/scan_shift.sdc; \
+	fi
+	grep -q "^scan hold done" $(SCAN_HOLD_LOG)
 
-route: sram-views
+route: cts
 	$(ORFS) route
 
-finish: sram-views
+finish: route
 	$(ORFS) finish
 
 # seal ring and fill

@@ -8,3 +8,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "correlator region: $joined new cells"
+
+# capture registers, held at the macro pins through global placement, are legalized with the rest
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match CORE* [[$inst getMaster] getType]]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "capture registers released: $released"

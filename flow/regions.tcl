@@ -20,3 +20,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "correlator region %.2f x %.2f um, %d cells" [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] $members]
+source [file join [file dirname [info script]] capture_place.tcl]

@@ -18,7 +18,6 @@ module spi_port (
   logic [23:0] shift_q;
   logic        first_bit;
   logic        last_bit;
-  logic        miso_q;
   logic        armed_q;
   logic        toggle_q;
   logic        write_q;
@@ -49,16 +48,9 @@ module spi_port (
     end
   end
 
-  // miso launched on the falling edge
-  always_ff @(negedge spi_clk or negedge frame_rst_n) begin
-    if (!frame_rst_n) begin
-      miso_q <= 1'b0;
-    end else begin
-      miso_q <= shift_q[23];
-    end
-  end
-
-  assign spi_miso = miso_q;
+  // miso changes after the rising edge that samples the bit before it. a
+  // falling-edge launch leaves half a period for the pad and the board.
+  assign spi_miso = shift_q[23];
 
   // request, held until the last bit of the next frame. a frame whose first
   // bit came during reset leaves armed_q clear and is ignored.

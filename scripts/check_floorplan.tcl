@@ -126,7 +126,8 @@ foreach row [$block getRows] {
 }
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 
-# Depth of rows that cover x without a break, starting within one row height of the edge and going outward.
+# Depth of rows that cover x without a break, starting within two row heights of the edge (the row halo may cut the
+# row that abuts it) and going outward. The gap between the edge and the first row is not counted.
 proc row_depth {x edge direction} {
   global row_boxes row_height
   set spans {}
@@ -140,24 +141,26 @@ proc row_depth {x edge direction} {
     set reach ""
     foreach span $spans {
       lassign $span low high
-      if {$reach eq "" && $low >= $edge - 0.001 && $low < $edge + $row_height} {
+      if {$reach eq "" && $low >= $edge - 0.001 && $low < $edge + 2 * $row_height} {
+        set start $low
         set reach $high
       } elseif {$reach ne "" && abs($low - $reach) < 0.001} {
         set reach $high
       }
     }
-    return [expr {$reach eq "" ? 0.0 : $reach - $edge}]
+    return [expr {$reach eq "" ? 0.0 : $reach - $start}]
   }
   set reach ""
   foreach span [lreverse $spans] {
     lassign $span low high
-    if {$reach eq "" && $high <= $edge + 0.001 && $high > $edge - $row_height} {
+    if {$reach eq "" && $high <= $edge + 0.001 && $high > $edge - 2 * $row_height} {
+      set start $high
       set reach $low
     } elseif {$reach ne "" && abs($high - $reach) < 0.001} {
       set reach $low
     }
   }
-  return [expr {$reach eq "" ? 0.0 : $edge - $reach}]
+  return [expr {$reach eq "" ? 0.0 : $start - $reach}]
 }
 
 set previous_top ""

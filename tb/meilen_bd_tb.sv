@@ -131,9 +131,7 @@ module meilen_bd_tb;
       $display("error at %0t ps: %s", $time, text);
   endfunction
 
-  // the func constraints give spi_cs_n to the falling-edge miso register a
-  // multicycle path of 2, which holds only while every frame starts with a
-  // rising spi_sck edge
+  // mode 0: spi_sck is low when a frame opens, so its first edge rises
   logic frame_opened = 1'b0;
   always @(negedge spi_cs_n)
     frame_opened = 1'b1;
@@ -1100,12 +1098,12 @@ module meilen_bd_tb;
     join
   endtask
 
-  // in test mode the spi port runs on clk, so miso moves on its falling edge
+  // in test mode the spi port runs on clk, so miso moves on its rising edge
   bit miso_phase_check = 1'b0;
 
   always @(spi_miso)
-    if (miso_phase_check && clk !== 1'b0)
-      error("test mode: spi_miso changed away from a falling edge of clk");
+    if (miso_phase_check && clk !== 1'b1)
+      error("test mode: spi_miso changed away from a rising edge of clk");
 
   // test mode in mid-descriptor: every reset straight from rst_n, the report
   // outputs held low while scan_en is high, and spi_cs_n clearing nothing
