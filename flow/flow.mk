@@ -41,7 +41,7 @@ SCAN_HOLD_LOG = $(FLOW_LOGS)/4_2_scan_hold.log
 
 cts: sram-views
 	$(ORFS) cts
-	if [ ! -f $(SCAN_HOLD_LOG) ] || [ $(FLOW_RESULTS)/4_1_cts.odb -nt $(SCAN_HOLD_LOG) ]; then \
+	if ! grep -q "^scan hold done" $(SCAN_HOLD_LOG) 2>/dev/null || [ $(FLOW_RESULTS)/4_1_cts.odb -nt $(SCAN_HOLD_LOG) ]; then \
 		rm -f $(SCAN_HOLD_LOG); \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_hold.tcl RUN_LOG_NAME_STEM=4_2_scan_hold \
 			FLOW_SCAN_SDC=$(CURDIR)/constraints/scan_shift.sdc; \

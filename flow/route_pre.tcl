@@ -7,7 +7,11 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 proc add_diode {net x y} {
   set name macro_diode_$::macro_diodes
   set diode [odb::dbInst_create [ord::get_db_block] $::macro_diode_master $name]
+  # the SRAM read data nets are dont_touch, which odb also holds against a diode
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   incr ::macro_diodes

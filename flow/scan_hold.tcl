@@ -53,6 +53,8 @@ foreach port [get_ports {rst_n scan_en spi_mosi spi_cs_n smp_i[*] smp_q[*] smp_v
   set input [$driver getNet]
   set start $slack
   set count 0
+  # A delay cell gives 0.44 to 0.46 ns at the corner that binds, so the first cells go in at once, 0.6 ns each.
+  set first [expr {max(1, int(($margin_ns - $slack) / 0.6))}]
   while {$slack < $margin_ns} {
     if {$count == $chain_limit} {
       error "$name: hold slack still $slack ns after $count delay cells"
@@ -71,8 +73,10 @@ foreach port [get_ports {rst_n scan_en spi_mosi spi_cs_n smp_i[*] smp_q[*] smp_v
     set input $output
     incr count
     incr inserted
-    estimate_parasitics -placement
-    set slack [port_slack $name]
+    if {$count >= $first} {
+      estimate_parasitics -placement
+      set slack [port_slack $name]
+    }
   }
   puts [format "scan hold %-12s %2d delay cells, slack %.3f to %.3f ns" $name $count $start $slack]
 }
@@ -87,8 +91,7 @@ check_placement
 global_connect
 
 estimate_parasitics -placement
-report_worst_slack -min -corner slow
-report_worst_slack -min -corner fast
-report_worst_slack -max -corner slow
+report_worst_slack -min
+report_worst_slack -max
 write_db $::env(RESULTS_DIR)/4_cts.odb
 puts "scan hold done"

@@ -65,7 +65,7 @@ if {[llength $macros] != 7} {
   fail "[llength $macros] macros, not 7"
 }
 
-puts [format "%-28s %-10s %-8s %5s %12s %12s" macro clocks A_DLY outputs "farthest um" "largest fF"]
+puts [format "%-28s %-10s %-8s %5s %12s %12s %7s" macro clocks A_DLY outputs "farthest um" "largest fF" diodes]
 set worst_distance 0.0
 set worst_distance_where ""
 set worst_load 0.0
@@ -107,6 +107,7 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   set largest 0.0
   set outputs 0
   set logic {}
+  set diodes 0
   foreach iterm [$macro getITerms] {
     set pin_name [[$iterm getMTerm] getName]
     if {![string match A_DOUT* $pin_name] || [$iterm getNet] eq "NULL"} {
@@ -117,6 +118,11 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     set loads 0
     foreach load [$net getITerms] {
       if {$load eq $iterm} {
+        continue
+      }
+      # the flow's antenna diodes beside the macro's pins and loads carry no logic
+      if {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
         continue
       }
       incr loads
@@ -161,7 +167,7 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     fail "$name has [llength $logic] loads on A_DOUT that are not register data pins, such as [join [lrange $logic 0 2] {, }]"
   }
   incr outputs_seen $outputs
-  puts [format "%-28s %-10s %-8s %5d %12.1f %12.1f" $name $clocks $tied $outputs $farthest $largest]
+  puts [format "%-28s %-10s %-8s %5d %12.1f %12.1f %7d" $name $clocks $tied $outputs $farthest $largest $diodes]
 }
 
 if {$outputs_seen == 0} {

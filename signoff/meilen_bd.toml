@@ -3,12 +3,14 @@ design = "design.json"
 # the flat layout of about 55,000 cells and 7 SRAMs takes longer than the tools' default time-outs
 patience = 4
 
+# The final layout comes from the ECO variant, and the synthesized netlist from the base flow.
 [vars]
-results = "build/flow/results/ihp-sg13g2/meilen_bd/base"
+results = "build/flow/results/ihp-sg13g2/meilen_bd/eco"
+synthesis = "build/flow/results/ihp-sg13g2/meilen_bd/base"
 odb = "6_final.odb"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$results/$odb"
 gds = "$results/meilen_bd_chip.gds"
 
