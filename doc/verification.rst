@@ -407,3 +407,166 @@ Not covered
 - The overrun count is checked only for being above 0. An even number of
   overrun events between two core clock edges cancels in the toggle
   synchronizer, which only a held or much slowed core clock can cause.
+
+Gate-level simulations
+----------------------
+
+Three own tests run on the final netlist of the layout in Icarus Verilog,
+with the kit's cell, pad and SRAM models. The models carry no delays and no
+SDF is read, so these runs check connectivity and function and say nothing
+about timing. Each target takes the netlist from ``NETLIST``, which defaults
+to ``build/flow/results/ihp-sg13g2/meilen_bd/base/6_final.v``, and fails if the
+file is missing. The scan shift test also reads the clock tree log of the same
+layout (``SCAN_LOG``, by default ``4_1_cts.log`` in its logs folder) and fails
+without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Fails on purpose with
+   * - ``make -f tests/Makefile scan-shift``
+     - Every scan flip-flop on exactly one chain, and each chain shifting
+       from ``smp_i[k]`` to ``rpt_data[k]`` in exactly its traced number of
+       cycles
+     - ``scan-shift-bad``, a copy of the netlist with one flip-flop left out
+       of chain 3
+   * - ``make -f tests/Makefile bist-netlist``
+     - BIST started and read back over SPI, every macro passing
+     - ``bist-netlist-bad``, bit 9 of the read data of ``u_chist_odd`` held
+       at 0
+   * - ``make -f tests/Makefile xprop-netlist``
+     - The RTL four-state testbench and settings, on the netlist
+     - ``xprop-netlist-bad``, no reset
+
+Scan shift
+~~~~~~~~~~
+
+A script traces each chain back from the ``rpt_data[k]`` pad through the
+report pin multiplexer, buffers, scan flip-flops (by ``SCD``) and lockup
+latches to the ``smp_i[k]`` pad. It fails when a flip-flop or latch of the
+netlist is on no chain or on two, when a scan flip-flop takes its scan enable
+from anywhere but ``scan_en``, when a clock does not reach ``clk`` in test
+mode, or when a chain's flip-flop count differs from the count that the flow
+printed when it stitched the chains. The number of shift cycles of a chain
+follows from the clock edge of each element. A chain that begins with a
+falling-edge flip-flop shifts in one cycle fewer than it has flip-flops,
+because that flip-flop takes its bit in the cycle in which it is applied.
+
+The testbench holds ``test_mode``, ``scan_en``, ``rst_n`` and ``spi_cs_n``
+high and runs ``clk`` at 25 MHz. The scan inputs change 5 ns after the rising
+edge and the outputs are strobed 5 ns before the next one, inside the 10 ns
+input and output delays of the scan_shift constraints. Each chain receives its
+own maximal-length sequence for twice the longest chain plus 64 cycles. A chain
+passes when its output is unknown for exactly its number of shift cycles and
+then follows its input bit for bit. ``rpt_valid`` must be low in every cycle.
+The specification gives no rule for ``spi_miso`` and ``irq`` in scan shift, so
+the run only prints the cycle from which they are known (449 on this netlist).
+
+Results on the netlist of the routed layout with 4,947 scan flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Lockup latches
+     - Shift cycles
+     - Result
+   * - 0
+     - 616
+     - 1
+     - 616
+     - pass
+   * - 1
+     - 620
+     - 1
+     - 620
+     - pass
+   * - 2
+     - 616
+     - 1
+     - 616
+     - pass
+   * - 3
+     - 619
+     - 1
+     - 619
+     - pass
+   * - 4
+     - 624
+     - 2
+     - 624
+     - pass
+   * - 5
+     - 616
+     - 1
+     - 616
+     - pass
+   * - 6
+     - 618
+     - 1
+     - 618
+     - pass
+   * - 7
+     - 618
+     - 2
+     - 617
+     - pass
+
+Chain 7 of this netlist, laid out before ``spi_miso`` moved to the rising
+edge, begins with the falling-edge flip-flop that drove it. In
+``scan-shift-bad`` the script writes a copy of the netlist in which the
+flip-flop after the middle of chain 3 takes the scan input of the one before
+it, and the testbench runs the copy against the lengths of the unbroken
+netlist. Chain 3 then gives its first bit one cycle early and 347 of 693 bits
+wrong, and the other seven chains pass. The script itself refuses the copy,
+with one scan flip-flop on no chain.
+
+Memory BIST
+~~~~~~~~~~~
+
+The testbench resets the chip, reads ``ID``, enables ``IRQ_STATUS.bist_done``,
+writes ``CTRL.bist_start`` and waits for ``irq``. It then reads ``STATUS``,
+``BIST_FAIL`` and ``IRQ_STATUS`` with the SPI host of the main testbench. It
+passes with ``STATUS`` 0x0002, ``BIST_FAIL`` 0, ``IRQ_STATUS`` 0x0004, ``irq``
+within 20,000 core cycles of the last SPI edge of the request and
+``rpt_valid`` low throughout. On this netlist ``irq`` rises 17,957 core cycles
+after the request and all seven macros pass. With the stuck bit of
+``bist-netlist-bad``, ``STATUS`` reads 0x0006 and ``BIST_FAIL`` 0x0008, which
+flags ``u_chist_odd`` alone.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``xprop-netlist`` compiles the RTL run's testbench and reset setting against
+the netlist. Every scan flip-flop starts unknown. From the second core cycle
+after the reset release, none of ``rpt_valid``, ``rpt_clk``, ``spi_miso`` and
+``irq`` is unknown in 1,190 core cycles. ``rpt_data`` is not judged. Without
+a reset, 1,188 of the 1,190 cycles have an unknown control output.
+
+Run times
+~~~~~~~~~
+
+Each run uses one thread, and its time includes the Icarus build of about
+4 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Simulated
+     - Wall time
+   * - ``scan-shift``
+     - 1,312 shift cycles
+     - 49 s
+   * - ``bist-netlist``
+     - 144 us
+     - 57 s
+   * - ``xprop-netlist``
+     - 8.8 us
+     - 13 s
+
+A scan capture cycle, the functional testbench runs and delays of any kind,
+including hold in scan shift, are not simulated on the netlist.

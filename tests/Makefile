@@ -14,7 +14,8 @@ PERIOD_NS := 7.272
 
 export TMPDIR := /tmp
 
-.PHONY: all model model-test bench latency latency-bad bist-fault bist-fault-bad xprop xprop-bad
+.PHONY: all model model-test bench latency latency-bad bist-fault bist-fault-bad xprop xprop-bad \
+        scan-shift scan-shift-bad bist-netlist bist-netlist-bad xprop-netlist xprop-netlist-bad
 
 all: model-test bench latency bist-fault xprop
 
@@ -82,3 +83,76 @@ xprop: $(BUILD)/xprop/xprop_reset.vvp
 xprop-bad: $(BUILD)/xprop/xprop_no_reset.vvp
 	cd $(ROOT) && vvp -n $< | tee $(BUILD)/xprop/bad.log
 	grep -q 'XPROP PASS' $(BUILD)/xprop/bad.log
+
+# gate-level runs on the final netlist
+# Every target builds from scratch, because NETLIST may name a different layout from one call to the next.
+NETLIST ?= $(ROOT)/build/flow/results/ihp-sg13g2/meilen_bd/base/6_final.v
+SCAN_LOG ?= $(subst /results/,/logs/,$(dir $(NETLIST)))4_1_cts.log
+GATE := $(BUILD)/netlist
+GATE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+GATE_ICARUS = cd $(ROOT) && iverilog -g2012 -DFUNCTIONAL $(ICARUS_CELLS) $(SRAMS)
+GATE_VVP = cd $(ROOT) && timeout 900 vvp -n
+NEED = test -s $(1) || { echo "missing $(1)"; exit 1; }
+TRACE_CHAINS = cd $(ROOT) && python3 tests/netlist/scan_chains.py --netlist $(NETLIST) --log $(SCAN_LOG) \
+               --cells $(GATE_MODELS)
+
+# scan shift through all eight chains, lengths traced from the netlist
+scan-shift:
+	$(call NEED,$(NETLIST))
+	rm -rf $(GATE)/scan && mkdir -p $(GATE)/scan
+	$(TRACE_CHAINS) --lengths $(GATE)/scan/chains.hex | tee $(GATE)/scan/chains.log
+	grep -q 'SCAN CHAINS PASS' $(GATE)/scan/chains.log
+	$(GATE_ICARUS) -o $(GATE)/scan/scan.vvp $(NETLIST) tests/netlist/scan_shift_tb.sv > $(GATE)/scan/build.log 2>&1
+	$(GATE_VVP) $(GATE)/scan/scan.vvp +chains=$(GATE)/scan/chains.hex | tee $(GATE)/scan/run.log
+	grep -q 'SCAN SHIFT PASS' $(GATE)/scan/run.log
+
+# the same lengths against a copy with one flop left out of chain 3
+scan-shift-bad:
+	$(call NEED,$(NETLIST))
+	rm -rf $(GATE)/scan_bad && mkdir -p $(GATE)/scan_bad
+	$(TRACE_CHAINS) --lengths $(GATE)/scan_bad/chains.hex --broken-copy $(GATE)/scan_bad/broken.v \
+	  | tee $(GATE)/scan_bad/chains.log
+	grep -q 'SCAN CHAINS PASS' $(GATE)/scan_bad/chains.log
+	$(GATE_ICARUS) -o $(GATE)/scan_bad/scan.vvp $(GATE)/scan_bad/broken.v tests/netlist/scan_shift_tb.sv \
+	  > $(GATE)/scan_bad/build.log 2>&1
+	$(GATE_VVP) $(GATE)/scan_bad/scan.vvp +chains=$(GATE)/scan_bad/chains.hex | tee $(GATE)/scan_bad/run.log
+	grep -q 'SCAN SHIFT PASS' $(GATE)/scan_bad/run.log
+
+# memory BIST through the SPI port, with the kit's macro models
+bist-netlist:
+	$(call NEED,$(NETLIST))
+	rm -rf $(GATE)/bist && mkdir -p $(GATE)/bist
+	$(GATE_ICARUS) -o $(GATE)/bist/bist.vvp $(NETLIST) tb/spi_host.sv tests/netlist/bist_netlist_tb.sv \
+	  > $(GATE)/bist/build.log 2>&1
+	$(GATE_VVP) $(GATE)/bist/bist.vvp | tee $(GATE)/bist/run.log
+	grep -q 'BIST NETLIST PASS' $(GATE)/bist/run.log
+
+# read data bit 9 of u_chist_odd (BIST_FAIL bit 3) stuck at 0
+BIST_STUCK := 3
+
+bist-netlist-bad:
+	$(call NEED,$(NETLIST))
+	rm -rf $(GATE)/bist_bad && mkdir -p $(GATE)/bist_bad
+	$(GATE_ICARUS) -o $(GATE)/bist_bad/bist.vvp $(NETLIST) tb/spi_host.sv tests/netlist/bist_netlist_tb.sv \
+	  > $(GATE)/bist_bad/build.log 2>&1
+	$(GATE_VVP) $(GATE)/bist_bad/bist.vvp +stuck=$(BIST_STUCK) | tee $(GATE)/bist_bad/run.log
+	grep -q 'BIST NETLIST PASS' $(GATE)/bist_bad/run.log
+
+# four-state reset, with the settings of the RTL run
+xprop-netlist:
+	$(call NEED,$(NETLIST))
+	rm -rf $(GATE)/xprop && mkdir -p $(GATE)/xprop
+	$(GATE_ICARUS) -DXPROP_SETTING='"tests/cases/xprop_reset.hex"' -o $(GATE)/xprop/xprop.vvp $(NETLIST) \
+	  tests/xprop/xprop_tb.v > $(GATE)/xprop/build.log 2>&1
+	$(GATE_VVP) $(GATE)/xprop/xprop.vvp | tee $(GATE)/xprop/run.log
+	grep -q 'XPROP PASS' $(GATE)/xprop/run.log
+
+xprop-netlist-bad:
+	$(call NEED,$(NETLIST))
+	rm -rf $(GATE)/xprop_bad && mkdir -p $(GATE)/xprop_bad
+	$(GATE_ICARUS) -DXPROP_SETTING='"tests/cases/xprop_no_reset.hex"' -o $(GATE)/xprop_bad/xprop.vvp $(NETLIST) \
+	  tests/xprop/xprop_tb.v > $(GATE)/xprop_bad/build.log 2>&1
+	$(GATE_VVP) $(GATE)/xprop_bad/xprop.vvp | tee $(GATE)/xprop_bad/run.log
+	grep -q 'XPROP PASS' $(GATE)/xprop_bad/run.log
