@@ -41,3 +41,31 @@ CI_TARGETS = bench coverage mutants model-test own-tests own-tests-bad ci-flow f
 
 ci:
 	bash scripts/run_checks.sh $(CI_TARGETS)
+
+# whole build from a clean checkout, then sign-off and the own checks on the final layout
+# The base flow runs to detailed routing, the ECO stage repairs the routed database into the eco variant, and chip
+# adds the seal ring and fill to its GDS. Every check runs even after a failure, and the target fails if any does.
+FINAL_VARIANT = eco
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(FINAL_VARIANT)
+SIGNOFF_OUT = build/signoff/full
+FINAL_CHECKS = signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
+	pin-list check-floorplan
+FINAL_ENV = FINAL_ODB=$(FINAL_RESULTS)/6_final.odb CTS_ODB=$(FINAL_RESULTS)/6_final.odb \
+	CLOCK_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics MACRO_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	IR_DIR=$(SIGNOFF_OUT)/ir DENSITY_PICTURES=runs NETLIST=$(FINAL_RESULTS)/6_final.v \
+	SCAN_LOG=$(FLOW_LOGS)/4_1_cts.log
+
+.PHONY: signoff signoff-run scan-shift bist-netlist xprop-netlist latency
+
+signoff:
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory chip FLOW_VARIANT=$(FINAL_VARIANT)
+	$(FINAL_ENV) bash scripts/run_checks.sh $(FINAL_CHECKS)
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D results=$(FINAL_RESULTS) \
+		-D synthesis=$(FLOW_RESULTS) --out $(SIGNOFF_OUT)
+
+# gate-level simulations on the final netlist
+scan-shift bist-netlist xprop-netlist latency:
+	$(MAKE) --no-print-directory -f tests/Makefile $@

@@ -44,8 +44,9 @@ set_output_delay -clock spi_clk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 
 # asynchronous pins
-# rst_n only reaches reset synchronizers and the spi holding registers, so its release is bounded to one core period instead of timed against a clock
-set_max_delay 7.272 -from [get_ports rst_n]
+# rst_n only reaches reset synchronizers and the spi holding registers, so its release is bounded instead of timed against a clock.
+# The bound is 10 ns, because the delay chain that scan shift hold needs behind the rst_n pad takes up to 3.5 ns at the slow corner.
+set_max_delay 10.0 -from [get_ports rst_n]
 # no hold check on the asynchronous reset input
 set_false_path -hold -from [get_ports rst_n]
 # irq is a level that the host reads without a clock, so only its delay through the pad is bounded

@@ -29,8 +29,9 @@ Where that test or run does not exist yet, the last column says so.
      - Bench run ``spi``: first frame after ``rst_n``, back-to-back frames at
        50 ns, a write with ``spi_cs_n`` rising 25 ns after the last edge with
        the core phase swept, each read back. Bench run ``resets``: in test
-       mode ``spi_cs_n`` high clears nothing. Scan shift simulation of the
-       inserted chains with ``spi_cs_n`` high (not built yet).
+       mode ``spi_cs_n`` high clears nothing. The gate-level test
+       ``scan-shift`` shifts every chain of the final netlist with
+       ``spi_cs_n`` high.
    * - DR-2
      - A preamble that starts near the end of a slot peaks in the next slot,
        so binning by the peak's slot reports it a slot late or wraps a
@@ -62,9 +63,9 @@ Where that test or run does not exist yet, the last column says so.
        BIST, and the detector restarts empty.
      - Bench run ``bist`` in mid-traffic with the wrapper assertion of the
        access rule and ``rpt_valid`` watched. The layout check
-       ``make macro-pins`` that each macro's two clock pins share one net
-       (on the tree database it found ``u_rfifo``'s pins on two leaf
-       buffers, still open).
+       ``make macro-pins`` that each macro's two clock pins share one net.
+       The tree builder had hung ``u_rfifo``'s two pins on two leaf buffers,
+       so the clock tree step now joins them.
    * - DR-5
      - At one record per 16 cycles a 4,095-sample slot gives 351 records for
        a 256-entry bank. The address wraps over the first records and an
@@ -81,9 +82,10 @@ Where that test or run does not exist yet, the last column says so.
      - A 60 um channel with rows under the north core edge. Every macro pin
        edge faces at least 60 um of rows.
      - Floorplan check in CI. The layout check ``make macro-pins`` for the
-       maximum capacitance and distance from each A_DOUT pin to its register
-       (on the tree database it found repair buffers on A_DOUT of
-       ``u_shist0`` and ``u_shist1``, still open).
+       maximum capacitance and distance from each A_DOUT pin to its register,
+       with no logic between. Repair had put buffers on A_DOUT of
+       ``u_shist0`` and ``u_shist1``, so the capture registers are now placed
+       in front of their pins and the read data nets are dont_touch.
    * - DR-7
      - Report outputs on ``core_clk`` with a half-rate enable leave 0.77 ns of
        the 6.5 ns budget, and padding the 0 ns hold breaks setup. The 5 pF
@@ -109,8 +111,8 @@ Where that test or run does not exist yet, the last column says so.
      - A 40 um column of rows between the west core edge and the stack.
        ``smp_clk`` in the middle of the sample pads.
      - Floorplan check prints each sample pad's distance to the nearest row.
-       Sign-off's port-register spread for ``smp_clk`` (after routing, not
-       run yet).
+       Sign-off's port-register spread for ``smp_clk`` on the routed
+       layout (its ``clocks`` check).
    * - DR-10
      - With GUARD 0 and GAP 2, a peak in lane 0 of a sample-history word is
        estimated before the word is written, and the window returns a sample

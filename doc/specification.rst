@@ -530,8 +530,9 @@ Macros are placed R0 or MX, so their supply pins stay upright on Metal4.
 Every pin edge faces a channel of at least 60 um with rows, which holds the
 capture and write registers. Rows stop 2 um short of every macro, because a
 row that abuts an SRAM puts its well, implant and Metal1 rail shapes against
-the SRAM's own. Each channel is therefore 17 rows high, and the 16 rows that
-remain give 60.48 um. The capture registers of each macro are placed in the
+the SRAM's own. Each channel is therefore 18 rows high, and at least 17
+rows (64.26 um) remain. The even count puts every MX macro on an even row,
+so the row in front of its pins is R0, with its NWell away from the SRAM's. The capture registers of each macro are placed in the
 first rows in front of its pins, each near its own A_DOUT pin. The clock reaches the correlator along the south
 band and the macros through the east column and the channels, so it crosses
 no macro. The core supply pads sit next to the correlator.

@@ -54,6 +54,35 @@ route: cts
 finish: route
 	$(ORFS) finish
 
+# timing ECO on the routed layout of ECO_FROM, written as the variant eco
+# The ECO writes 6_1_fill.odb and its SDC, and the finish steps run from there, so that the variant builds no
+# earlier stage. make chip FLOW_VARIANT=eco then takes the ECO's layout.
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+ECO_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(ECO_FROM)/5_2_route.odb
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(ECO_VARIANT)
+ECO_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/meilen_bd/$(ECO_VARIANT)/5_4_eco.log
+ECO_DRC = $(FLOW_WORK)/reports/ihp-sg13g2/meilen_bd/$(ECO_VARIANT)/5_4_eco_drc.rpt
+# The router's report has a "violation type" line for each marker, and is empty when the route is clean.
+ECO_CLEAN = { test -f $(1) && ! grep -q "violation type" $(1); }
+
+.PHONY: eco eco-bad
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_ODB) flow/eco.tcl | sram-views
+	rm -f $(ECO_LOG) $(ECO_DRC)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(ECO_ODB)
+	grep -q "^eco done" $(ECO_LOG)
+	$(call ECO_CLEAN,$(ECO_DRC))
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+eco-bad:
+	mkdir -p $(dir $(ECO_DRC))
+	printf 'violation type: Metal Spacing\n\tsrcs: net:a net:b\n\tbbox = ( 1.0, 1.0 ) - ( 1.1, 1.2 ) on Layer Metal2\n' \
+		> $(dir $(ECO_DRC))eco_bad_drc.rpt
+	! $(call ECO_CLEAN,$(dir $(ECO_DRC))eco_bad_drc.rpt)
+	! $(call ECO_CLEAN,$(dir $(ECO_DRC))eco_missing_drc.rpt)
+
 # seal ring and fill
 # All are drawn into the streamed layout's top cell. The seal ring script's width is the die's height, and its height
 # the die's width. The kit's fill script draws the metals, and flow/metal_fill.py fills the gaps that it leaves in the
@@ -63,7 +92,7 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
 CHIP_GDS = $(FLOW_RESULTS)/meilen_bd_chip.gds
 
-chip: finish
+chip: $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),eco,finish)
 	awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(FLOW_RESULTS)/6_final.def > $(FLOW_RESULTS)/die_size.txt
 	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$$(cut -d' ' -f2 $(FLOW_RESULTS)/die_size.txt) -rd height=$$(cut -d' ' -f1 $(FLOW_RESULTS)/die_size.txt) \

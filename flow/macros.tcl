@@ -21,12 +21,14 @@ proc find_sram {wrapper} {
 
 # stack from the north edge down
 # Every macro starts on a row boundary, which the detailed placer requires. Pins face south at R0 and north at MX.
-# A channel of 17 rows lies in front of every pin edge. The row that abuts an R0 pin edge is cut by the row halo, and
-# MX pin edges end 2.18 um short of the next row, because a macro is 31.42 rows tall, so every pin edge faces 16 rows
-# (60.48 um).
+# A channel of 18 rows lies in front of every pin edge. The row that abuts an R0 pin edge is cut by the row halo, and
+# MX pin edges end 2.18 um short of the next row, because a macro is 31.42 rows tall, so every pin edge faces at
+# least 17 rows (64.26 um). An even channel keeps every MX macro on an even row, so the row in front of its pins is R0
+# with its NWell on the far side. The SRAM's NWell reaches 0.225 um past its pin edge, and an MX row put the cells'
+# NWell 1.7 um from it (NW.b1 wants 1.8 um of PWell between wells on different nets).
 set stack_x [expr {$core_x + 40.32}]
 set macro_rows 32
-set channel_rows 17
+set channel_rows 18
 
 set row [expr {$core_rows - $channel_rows - $macro_rows}]
 place_macro -macro_name [[find_sram u_rfifo] getName] -location [list $stack_x [expr {$core_y + $row * $row_height}]] -orientation MX -exact

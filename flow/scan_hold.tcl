@@ -16,7 +16,7 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set margin_ns 0.15
+set margin_ns 0.3
 set chain_limit 10
 
 # worst hold or removal slack of the paths from a port, over both corners
@@ -30,9 +30,92 @@ proc port_slack {port} {
   return $slack
 }
 
+# a new instance name, since the step may run again on a database that has its cells
+proc fresh_name {name} {
+  set suffix ""
+  while {[[ord::get_db_block] findInst $name$suffix] ne "NULL"} {
+    append suffix _x
+  }
+  return $name$suffix
+}
+
 proc core_point {x y} {
   set core [[ord::get_db_block] getCoreArea]
   list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+}
+
+# side domains in scan shift
+# In test mode the sample, SPI and report domains take clk through their test muxes, whose clk inputs hang on the
+# trunk ahead of the core registers' taps. A domain that arrives more than 0.9 ns before the core registers' mean gets
+# delay cells in front of its mux's clk input until it is within 0.3 ns, so that its port registers keep inside the
+# port skew limit of 1.2 ns. A domain nearer than that is left alone, since every delay cell there adds to the hold
+# and removal chains of the tester pins.
+proc clock_pins_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend pins {*}[clock_pins_below [$output getNet]]
+    } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set sum 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set core_mean [expr {$sum / $count}]
+set balance_ns 0.3
+set balance_limit_ns 0.9
+set side_delays 0
+foreach mux [$block getInsts] {
+  if {![regexp {u_clk_rst/u_(smp|spi|rpt)_clk_mux/u_cell$} [$mux getName] -> domain]} {
+    continue
+  }
+  set pins [clock_pins_below [[$mux findITerm X] getNet]]
+  set mean [mean_arrival $pins]
+  set start $mean
+  set count 0
+  set sink [$mux findITerm A1]
+  lassign [$sink getAvgXY] found x y
+  while {$start < $core_mean - $balance_limit_ns && $mean < $core_mean - $balance_ns} {
+    if {$count == $chain_limit} {
+      error "$domain domain still [format %.3f [expr {$core_mean - $mean}]] ns early after $count delay cells"
+    }
+    set cell_name [fresh_name scan_clock_${domain}_$count]
+    set delay [odb::dbInst_create $block $delay_master $cell_name]
+    set output [odb::dbNet_create $block ${cell_name}_out]
+    $output setSigType CLOCK
+    [$delay findITerm A] connect [$sink getNet]
+    [$delay findITerm X] connect $output
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    $sink disconnect
+    $sink connect $output
+    incr count
+    incr side_delays
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+  }
+  puts [format "scan clock %-4s %4d registers, %d delay cells, mean %.3f to %.3f ns against %.3f" $domain \
+    [llength $pins] $count $start $mean $core_mean]
 }
 
 set inserted 0
@@ -59,7 +142,7 @@ foreach port [get_ports {rst_n scan_en spi_mosi spi_cs_n smp_i[*] smp_q[*] smp_v
     if {$count == $chain_limit} {
       error "$name: hold slack still $slack ns after $count delay cells"
     }
-    set cell_name scan_hold_[string map {[ _ ] {}} $name]_$count
+    set cell_name [fresh_name scan_hold_[string map {[ _ ] {}} $name]_$count]
     set delay [odb::dbInst_create $block $delay_master $cell_name]
     set output [odb::dbNet_create $block ${cell_name}_out]
     [$delay findITerm A] connect $input

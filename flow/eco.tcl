@@ -1,0 +1,344 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set step_start [clock seconds]
+proc step_time {name} {
+  set now [clock seconds]
+  puts [format "eco step %-10s %5d s" $name [expr {$now - $::step_start}]]
+  set ::step_start $now
+}
+
+# routed database and constraints with the built tree
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+# scan enable stays free as after the clock tree, so that shift paths keep their hold
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+# the hold exceptions of cts_post.tcl, which has both corners loaded too
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {rpt_div_clk rpt_clk}]
+set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_touch [get_nets -of_objects [get_pins -hierarchical */u_macro/A_DOUT*]]
+
+# wire estimate for the nets that the repair changes, with the Metal5 figure of route_pre.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.8E-04
+step_time load
+
+# reports
+proc worst_path {delay scene pins} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -to $pins -group_path_count 1] {
+    if {$worst eq "" || [$path slack] < [$worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+# driver pins over their max capacitance, with the largest ratio of load to limit
+# Pads are left out, since sign-off judges their board load against their own tables.
+proc capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 5
+  set text [sta::redirect_string_end]
+  set ratios [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name limit load]} {
+      continue
+    }
+    if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
+      continue
+    }
+    set ratio [expr {$load / $limit}]
+    if {![dict exists $ratios $name] || $ratio > [dict get $ratios $name]} {
+      dict set ratios $name $ratio
+    }
+  }
+  return $ratios
+}
+
+proc report_eco {stage} {
+  set endpoints [all_registers -data_pins]
+  foreach scene {slow fast} {
+    foreach {delay check} {max setup min hold} {
+      set path [worst_path $delay $scene $endpoints]
+      puts [format "eco %-9s %-4s %-5s %7.3f ns at %s" $stage $scene $check [expr {[$path slack] * 1e9}] \
+        [get_full_name [$path pin]]]
+    }
+  }
+  set violators [capacitance_violators]
+  puts [format "eco %-9s max capacitance %d pins over: %s" $stage [dict size $violators] [dict keys $violators]]
+}
+
+# parasitics
+# The kit's rules are nominal. Sign-off takes the slow corner's capacitance as 1.12 times the extracted one and the fast
+# corner's as 0.88 times, and so does each corner's copy of the SPEF here, by its capacitance unit. Resistance stays
+# nominal. adjust_rc would do the same, but its factors carry over into the next extraction.
+# OpenRCX rewrites every wire in its own order, which the router then misreads (DRT-1010, or violations all over the
+# block), so the wires are copied before the extraction and put back after it.
+define_process_corner -ext_model_index 0 X
+proc read_extracted {stem} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      lappend copies $net $copy
+    }
+  }
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stem.spef
+  foreach {net copy} $copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
+  $block destroyParasitics [$block getNets]
+
+  set stream [open $::env(RESULTS_DIR)/$stem.spef]
+  set nominal [read $stream]
+  close $stream
+  file delete $::env(RESULTS_DIR)/$stem.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set stream [open $::env(RESULTS_DIR)/${stem}_$corner.spef w]
+    puts -nonewline $stream [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $factor PF"]
+    close $stream
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}
+
+# Nets that the repair changes are routed globally and estimated from that, while the others keep their extraction.
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_extracted 5_4_eco_before
+step_time extract
+report_eco before
+
+# margins
+# Before the repair this session reads the worst slow setup and fast hold paths within a ps of sign-off, since both
+# extract the same wires with the same rules. Only the nets that the repair changes are estimated from their global
+# routes until they are routed and extracted. On the first layout that estimate was up to 0.12 ns optimistic, on a
+# path whose long net had been buffered, and the setup margin covers that. The hold margin is small, so that hold
+# repair adds few cells.
+set setup_margin 0.12
+set hold_margin 0.03
+
+# slow setup at the endpoints under the margin, followed through repair and route
+proc endpoint_slacks {pins} {
+  set slacks {}
+  foreach pin $pins {
+    lappend slacks [expr {[[worst_path max slow $pin] slack] * 1e9}]
+  }
+  return $slacks
+}
+set watched {}
+foreach path [find_timing_paths -path_delay max -scenes slow -to [all_registers -data_pins] -slack_max $setup_margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  lappend watched [$path pin]
+}
+puts [format "eco before    %d endpoints under the setup margin" [llength $watched]]
+
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $state
+}
+set before [instance_state]
+
+# max capacitance and slew
+# The parasitics are sign-off's, so the margins only allow for nets that get longer when they are routed again.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# A routed net that is longer than the resizer's own estimate stays over the limit, so its driver is swapped for the
+# smallest drive of the same cell whose limit covers the load with the same margin. The kit's limits grow with the
+# drive.
+set cap_margin 1.1
+dict for {pin ratio} [capacitance_violators] {
+  set inst [get_cells -of_objects [get_pins $pin]]
+  set cell [get_property $inst ref_name]
+  if {![regexp {^(.+)_(\d+)$} $cell -> family drive]} {
+    puts "eco: $pin ($cell) has no stronger drive"
+    continue
+  }
+  set choice {}
+  foreach candidate [get_lib_cells -quiet */${family}_*] {
+    if {[regexp "^${family}_(\\d+)\$" [get_name $candidate] -> size] && ![get_property $candidate dont_use]
+        && $size >= $drive * $ratio * $cap_margin && ($choice eq "" || $size < [lindex $choice 1])} {
+      set choice [list [get_name $candidate] $size]
+    }
+  }
+  if {$choice eq ""} {
+    puts "eco: $pin ($cell) has no drive for [format %.2f $ratio] times its limit"
+    continue
+  }
+  replace_cell $inst [lindex $choice 0]
+  puts [format "eco: %s at %.2f times its limit, %s to %s" $pin $ratio $cell [lindex $choice 0]]
+}
+
+# setup and hold
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+step_time repair
+report_eco repaired
+set repaired [endpoint_slacks $watched]
+
+# legalize new and resized cells
+# Cells further than 10 um from them are held in place. With all other cells held, a resized register moved 68 um to
+# the nearest gap, while neighbours that step aside cost only their own short routes.
+set reach [ord::microns_to_dbu 10]
+set changed {}
+set unchanged {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $before [$inst getName]]
+      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    lappend unchanged $inst
+  } else {
+    set box [$inst getBBox]
+    lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+}
+set held {}
+foreach inst $unchanged {
+  set box [$inst getBBox]
+  set near 0
+  foreach area $changed {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells, [expr {[llength $unchanged] - [llength $held]}] neighbours free to move"
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+step_time legalize
+
+# nets whose pins were added, moved, swapped or removed are routed again
+# The resizer already drops the wires of the nets that it edits, but not of those whose cells the legalizer moves.
+set block [ord::get_db_block]
+set after [instance_state]
+set touched {}
+dict for {name state} $after {
+  lassign $state master location orient pins
+  if {![dict exists $before $name]} {
+    lappend touched {*}[dict values $pins]
+    continue
+  }
+  lassign [dict get $before $name] old_master old_location old_orient old_pins
+  if {$master ne $old_master || $location ne $old_location || $orient ne $old_orient} {
+    lappend touched {*}[dict values $pins] {*}[dict values $old_pins]
+    continue
+  }
+  dict for {pin net} $pins {
+    if {![dict exists $old_pins $pin]} {
+      lappend touched $net
+    } elseif {[dict get $old_pins $pin] ne $net} {
+      lappend touched $net [dict get $old_pins $pin]
+    }
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    lappend touched {*}[dict values [lindex $state 3]]
+  }
+}
+set touched [lsort -unique $touched]
+
+set unrouted 0
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: [llength $touched] nets changed, $unrouted wires removed"
+global_route -end_incremental
+step_time groute
+
+# detailed route
+# The router can stop on a pin with no access point (DRT-1231) on a net that was not changed, when a new cell blocks
+# the access of its old wire. Each net that it names loses its wire too, and the route is run again.
+proc route_eco {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst ne "NULL" && [$inst findITerm [file tail $pin]] ne "NULL"} {
+        lappend nets [[[$inst findITerm [file tail $pin]] getNet] getName]
+      }
+    }
+    if {$attempt == 3 || $nets eq ""} {
+      error $message
+    }
+    foreach name [lsort -unique $nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco: router stopped on $name, which has no wire to remove"
+      }
+      puts "eco: removing the wire of $name"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+route_eco
+
+# new nets can break the antenna rules
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  route_eco
+}
+puts "eco antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]"
+puts "eco router violations: [drt::detailed_route_num_drvs]"
+step_time droute
+
+# filler
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+step_time fill
+
+read_extracted 5_4_eco_after
+step_time extract
+report_eco after
+foreach pin $watched estimate $repaired extracted [endpoint_slacks $watched] {
+  puts [format "eco watched  %7.3f ns estimated, %7.3f ns extracted at %s" $estimate $extracted [get_full_name $pin]]
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+puts "eco done"
