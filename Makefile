@@ -58,6 +58,7 @@ FINAL_ENV = FINAL_ODB=$(FINAL_RESULTS)/6_final.odb CTS_ODB=$(FINAL_RESULTS)/6_fi
 .PHONY: signoff signoff-run scan-shift bist-netlist xprop-netlist latency
 
 signoff:
+	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory chip FLOW_VARIANT=$(FINAL_VARIANT)
 	$(FINAL_ENV) bash scripts/run_checks.sh $(FINAL_CHECKS)
