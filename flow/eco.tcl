@@ -21,6 +21,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {rpt_div_clk rp
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_touch [get_nets -of_objects [get_pins -hierarchical */u_macro/A_DOUT*]]
+# The delay chains of the scan shift hold step and the report pins look like spare buffers to the func repair, which
+# removed one and broke scan shift hold on its pin.
+set_dont_touch [get_cells -quiet {scan_hold_* scan_clock_* report_hold_*}]
 
 # wire estimate for the nets that the repair changes, with the Metal5 figure of route_pre.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
