@@ -11,14 +11,18 @@ SRAM macros and a ring of 57 pads, implemented flat as one level `meilen_bd`.
 
 ![routed design](runs/meilen_bd_route.png)
 
-The design is **not signed off**. The RTL, the testbench, the flow through
-clock tree, routing and GDS with seal ring and metal fill are in place, and
-whole sign-off runs have been made on the routed layout. The latest (run 4 in
-runs/signoff_first.rst) passed 24 checks and failed on drc, lvs, electrical
-and timing misses that are listed with their figures. Each open miss is
-listed in `signoff/pending`. The RTL is not frozen. Placement and function
-figures come from commit `9c630b8`; layout figures come from the whole run
-on the flow scripts of the commit that added them (see runs/).
+The design is **not signed off**. The last whole sign-off run (run 7 in
+runs/signoff_closure.rst, on the ECO layout of the flow scripts of commit
+`fd669af`) passed DRC, LVS, clocks, electrical, IR drop and 20 more checks,
+and missed func and mbist setup at the slow corner by 0.125 ns and scan shift
+hold by 0.133 ns, both listed in `signoff/pending`. The sign-off design is flat,
+so its timing is the flat timing.
+
+RTL freeze is declared at commit `b8c908b` (the last RTL change, the
+rising-edge `spi_miso`). At freeze the routed layout measures 54.7%
+utilization (50.6% placed) in a core of 1,227.84 x 2,086.56 um (aspect 1.70)
+and a die of 1,948 x 2,812 um. After freeze an RTL change needs a reason from
+a report, a review or a failing test.
 
 ## Targets and results
 
@@ -30,14 +34,14 @@ on the flow scripts of the commit that added them (see runs/).
 | FIFO output to threshold decision | at most 11 core cycles | 7 | `make -f tests/Makefile latency` |
 | Instances | about 32,000 (ceiling 64,000) | 48,383 standard cells after placement, SPAN = 48 | runs/span_choice.rst |
 | Utilization, aspect | 53%, about 1.7 | 50.9% placed (53% expected after tree and repair), core 1,227.84 x 2,086.56 um, aspect 1.70 | runs/span_choice.rst |
-| Setup and hold, every mode, slow and fast, OCV | met | run 4: func core setup -0.041 ns (3 endpoints, slow), func and mbist hold met, scan_shift hold and removal -2.33 ns | runs/signoff_first.rst |
+| Setup and hold, every mode, slow and fast, OCV | met | run 7: func and mbist setup -0.125 ns (26 endpoints, slow), scan_shift hold -0.133 ns (fast), other modes and corners met | runs/signoff_closure.rst |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | 3.31 ns and 0.49 ns at the slow corner after routing | runs/clock_tree_and_scan.rst |
-| Port budgets | sample 1.0/4.5 ns, report 6.5 ns, SPI 40% | sample and report met; spi_miso -1.68 ns (the output pad takes 4.2 ns into 5 pF) | runs/signoff_first.rst |
-| Static IR drop | 1.6% at the workload's power | 0.74% at 87.2 mW from the workload | runs/signoff_first.rst |
-| Current density | under 70% of the DC limit | not run on the workload; a run with default activity put Metal1 rails at 288% of the bar in the correlator | `make current-density` |
-| DRC, LVS | clean | 0 router violations; KLayout DRC 7,338 markers in 12 rules, LVS 3 faults, from rows running up to the SRAM pin edges | runs/signoff_first.rst |
+| Port budgets | sample 1.0/4.5 ns, report 6.5 ns, SPI 40% | met in run 7; port skew 0.80 ns | runs/signoff_closure.rst |
+| Static IR drop | 1.6% at the workload's power | 0.73% at 87.1 mW (run 6) | runs/signoff_closure.rst |
+| Current density | under 70% of the DC limit | pass on run 7's workload currents at 1.25 times: worst strap and via stack under the bar (maps runs/meilen_bd_current_*.png, runs/meilen_bd_ir_*.png) | `make current-density` |
+| DRC, LVS | clean | 0 DRC markers, LVS clean, 0 router violations (runs 6 and 7) | runs/signoff_closure.rst |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (default draw) | `make mutants` |
-| Coverage | 90% lines and branches | pass, 984 of 991 lines, 412 of 417 branches (measured before the SPAN change) | `make coverage` |
+| Coverage | 90% lines and branches | 99.3% lines, 98.8% branches (run 6); in CI | `make coverage` |
 
 ## Building and testing
 
@@ -76,25 +80,14 @@ on the placed database and the floorplan check. `.ci/run` calls it.
 
 ## Open
 
-Listed in `signoff/pending` where sign-off names them, and here:
-
-- Setup on the candidate-bank enables and on `spi_miso`, hold on the report
-  transmitter and in scan shift, the BIST bus slew and capacitance, and the
-  scan-shift port skew of the `spi_miso` flop.
-- DRC and LVS: a row of device layers along y = 1,913.7 um that belongs to no
-  cell, macro-edge faults and one short at `u_cand0`, and Activ and poly
-  density (the fill leaves them out). Not traced yet.
-- The layout checks found `u_rfifo`'s A_CLK and A_BIST_CLK on two leaf
-  buffers and repair buffers on sample-history A_DOUT pins (design review
-  rows DR-4 and DR-6).
-- The grid's current density at 1.25 times the workload's power is not yet
-  measured on the workload; with default activity the Metal1 rails in the
-  correlator exceed the bar.
-- The planned 32,000 instances were an underestimate. The design has 48,383
-  placed standard cells at the smallest span, under the limits' ceiling.
-- The scan shift simulation through every chain, BIST on the final netlist,
-  the IR and current-density maps and `make signoff` as one target are not
-  built. Coverage joins CI at RTL freeze, which is not declared.
-- A mutant draw other than the default (`--seed 1`) catches 25 of 30, under
-  the bar. The survivors that no pin can reach are listed in the verification
-  document.
+- Setup at the slow corner misses by 0.125 ns on 26 endpoints after the ECO
+  (a string of rebuffer cells from `u_shist/parity_q[1]`), and scan shift
+  hold by 0.133 ns on `smp_i[2]`. The ECO now keeps the scan hold cells; a
+  whole run on that change was started and had not finished.
+- The own clock-tree check (`make clock-tree`) did not produce its figures on
+  the ECO layout with sign-off's parasitics, so it fails; sign-off's clocks
+  check passes (port skew 0.80 ns, clock slew 78 ps).
+- The constraints set no clock-path slew limit, so no own slew script exists.
+- `make signoff` has not yet been run from a clean checkout; the figures
+  above come from the stages run one by one with the same scripts.
+- A mutant draw other than the default (`--seed 1`) catches 25 of 30.
