@@ -120,3 +120,9 @@ max = 0
 [[goal]]
 figure = "bench_report_cycles_per_descriptor"
 max = 16
+
+# outline fixed at RTL freeze: core 1,227.84 x 2,086.56 um (aspect 1.70) for 53% utilization,
+# inside the pad ring and seal ring, die 1,948 x 2,812 um
+[[goal]]
+figure = "die_area_um2"
+max = 5478000
