@@ -228,3 +228,121 @@ foreach inst [$block getInsts] {
   puts [format "macro clock %-28s %.3f ns, capture registers from %.3f ns (%d)" [$inst getName] $macro_arrival $earliest \
     [llength $capture]]
 }
+
+# report clock divider
+# The divider register hung on a tap like any core register, and its output then passes a buffer, the test mux and a
+# tree of its own, so the report registers were clocked over a ns after the core registers that launch into them. Its
+# clock pin moves up to the trunk node, or the pad's own net, that brings the report registers nearest a point 0.25 ns
+# ahead of the core registers' mean, and delay buffers ahead of it make up the rest when the node is early. The report registers take their
+# data straight from core registers, with a core period of setup slack, so arriving early keeps their hold positive at
+# every corner. What hold is left goes to the normal repair.
+proc find_inst {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no instance matches $pattern"
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set divider ""
+foreach iterm [[[[find_inst */u_rpt_div_buf/u_cell] findITerm A] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set divider [$iterm getInst]
+  }
+}
+if {$divider eq "" || [$divider findITerm CLK] eq "NULL"} {
+  error "the report divider register was not found"
+}
+set report_sinks [clock_sinks [[[find_inst */u_rpt_clk_mux/u_cell] findITerm X] getNet]]
+if {[llength $report_sinks] == 0} {
+  error "no report clock sinks"
+}
+set report_lead 0.25
+set report_target [expr {[mean $all_arrivals] - $report_lead}]
+set report_before [mean [clock_arrivals $report_sinks]]
+set divider_pin "[$divider getName]/CLK"
+set wanted [expr {[get_property [get_pins $divider_pin] arrival_max_rise] - ($report_before - $report_target)}]
+
+# candidate nodes with their arrival, the clk pad's output first
+set candidates {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set pad_output [[$iterm getInst] findITerm p2c]
+  if {$pad_output ne "NULL"} {
+    lappend candidates [list [$pad_output getNet] \
+      [get_property [get_pins "[[$iterm getInst] getName]/p2c"] arrival_max_rise] [$iterm getInst]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(root|south_\d+|north_\d+|feed_.*|reach_.*)$} [$inst getName]]} {
+    lappend candidates [list [[$inst findITerm X] getNet] [get_property [get_pins "[$inst getName]/X"] arrival_max_rise] \
+      $inst]
+  }
+}
+
+# The latest node within 350 um that is early enough wins, counting about 0.5 ns a mm for the new branch, or else the
+# earliest. A longer branch would spoil the clock slew at the divider.
+lassign [$divider getLocation] divider_x divider_y
+set best ""
+set earliest ""
+set nearest ""
+foreach candidate $candidates {
+  lassign $candidate net arrival inst
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $divider_x) + abs($y - $divider_y)) / double([$block getDbUnitsPerMicron])}]
+  if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+    set nearest [list $net $distance]
+  }
+  if {$distance > 350} {
+    continue
+  }
+  set reached [expr {$arrival + $distance * 0.0005}]
+  if {$reached <= $wanted && ($best eq "" || $reached > [lindex $best 1])} {
+    set best [list $net $reached]
+  }
+  if {$earliest eq "" || $reached < [lindex $earliest 1]} {
+    set earliest [list $net $reached]
+  }
+}
+if {$best eq ""} {
+  set best [expr {$earliest eq "" ? $nearest : $earliest}]
+}
+set node_net [lindex $best 0]
+set divider_clock [$divider findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect $node_net
+
+estimate_parasitics -placement
+set step 0.12
+set padding 0
+set input $node_net
+for {set round 1} {$round <= 4} {incr round} {
+  set report_mean [mean [clock_arrivals $report_sinks]]
+  set count [expr {int(floor(($report_target - $report_mean) / $step + 0.2))}]
+  if {$count < 1} {
+    break
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set name report_divider_delay_${round}_$index
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $divider_x $divider_y
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  $divider_clock disconnect
+  $divider_clock connect $input
+  incr padding $count
+  estimate_parasitics -placement
+  set step [expr {max(0.03, ([mean [clock_arrivals $report_sinks]] - $report_mean) / $count)}]
+}
+puts [format "report clock: divider on %s with %d delay buffers, %d report registers at a mean of %.3f ns (%.3f before),\
+  target %.3f ns" [$node_net getName] $padding [llength $report_sinks] [mean [clock_arrivals $report_sinks]] \
+  $report_before $report_target]

@@ -8,10 +8,9 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] report_hold.tcl]
 
-# With both corners loaded, the divided and forwarded report clocks take the slow corner's latency up to the divider
-# against fast data, which shows hold misses of several ns that neither corner has alone. The report pins' hold is
-# left to sign-off, which reads one corner at a time.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {rpt_div_clk rpt_clk}]
+# With both corners loaded, the forwarded report clock takes the slow corner's latency up to the divider against fast
+# data. The report pins' hold is left to the delay cells of report_hold.tcl and to sign-off, which reads one corner at
+# a time.
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 
 # setup and hold at both corners

@@ -16,14 +16,13 @@ read_sdc $::env(FLOW_SDC)
 # scan enable stays free as after the clock tree, so that shift paths keep their hold
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-# the hold exceptions of cts_post.tcl, which has both corners loaded too
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {rpt_div_clk rpt_clk}]
+# the hold exception of cts_post.tcl, which has both corners loaded too
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_touch [get_nets -of_objects [get_pins -hierarchical */u_macro/A_DOUT*]]
 # The delay chains of the scan shift hold step and the report pins look like spare buffers to the func repair, which
 # removed one and broke scan shift hold on its pin.
-set_dont_touch [get_cells -quiet {scan_hold_* scan_clock_* report_hold_*}]
+set_dont_touch [get_cells -quiet {scan_hold_* scan_clock_* report_pad_delay_* report_divider_delay_*}]
 
 # wire estimate for the nets that the repair changes, with the Metal5 figure of route_pre.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -161,6 +160,42 @@ proc instance_state {} {
 }
 set before [instance_state]
 
+# rebuffer strings
+# The flow's repair leaves strings of rebuffer cells on side paths, ten buf_1 in a row after u_shist parity_q[1] on the
+# first layout. A rebuffer driven by another rebuffer that has no other load goes, and the repair below sizes the
+# drivers of those nets first and buffers only what sizing cannot mend. The names are checked one by one, because
+# remove_buffers strips every buffer of the design when its list is empty or matches nothing.
+set block [ord::get_db_block]
+set strung {}
+foreach inst [$block getInsts] {
+  if {![string match *rebuffer* [$inst getName]] || [$inst isDoNotTouch] || [$inst findITerm A] eq "NULL"} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver ne "" && $loads == 1 && [string match *rebuffer* [$driver getName]]} {
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] == 1} {
+      lappend strung $cell
+    }
+  }
+}
+puts "eco: [llength $strung] rebuffer cells in strings"
+if {[llength $strung] > 0} {
+  remove_buffers {*}$strung
+}
+
 # max capacitance and slew
 # The parasitics are sign-off's, so the margins only allow for nets that get longer when they are routed again.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -192,6 +227,7 @@ dict for {pin ratio} [capacitance_violators] {
 }
 
 # setup and hold
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 step_time repair

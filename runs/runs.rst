@@ -105,3 +105,27 @@ pads, SRAMs and fill left out.
      - 0
      - 0 router, 12 KLayout rules (7,338 markers)
      - 799,274 (54.9%)
+   * - :doc:`signoff_closure`, run 5
+     - GDS with seal ring and fill
+     - not recorded (51 endpoints)
+     - not recorded
+     - -0.09 (scan_shift)
+     - 0
+     - 0 router, 2 KLayout markers (NW.b1)
+     - not read
+   * - :doc:`signoff_closure`, run 6
+     - GDS with seal ring and fill
+     - -1.205
+     - -64.41
+     - -0.004 (scan_shift)
+     - 0
+     - 0
+     - not read (54.7% routed)
+   * - :doc:`signoff_closure`, run 7 (run 6 after the ECO)
+     - GDS with seal ring and fill
+     - -0.125
+     - not read
+     - -0.133 (scan_shift)
+     - 0
+     - 0
+     - not read

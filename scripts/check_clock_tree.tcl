@@ -84,6 +84,11 @@ if {![info exists ::env(CLOCK_CORNER)]} {
         puts "$corner $label: [lindex [dict get $figures $name] 1]"
       }
     }
+    dict for {name figure} $figures {
+      if {[string match divider_* $name]} {
+        puts "$corner [string range $name 8 end] divider, left out: [lindex $figure 0] ns at [lindex $figure 1]"
+      }
+    }
   }
   puts "bars: insertion $insertion_bar ns, skew $skew_bar ns, macro clock no later than its capture registers;\
     smp_clk port spread $port_spread_bar ns is recorded only"
@@ -139,16 +144,48 @@ proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
+# clock dividers
+# A register whose output is the source of a generated clock belongs to that clock's tree, and the flow clocks it early
+# on purpose, so it is reported apart and left out of the core clock's insertion and skew.
+set dividers {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $clock is_generated] && [llength [get_pins -quiet [get_full_name $source]]] == 1} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $source]]
+      set input ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input $iterm
+        }
+      }
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+          set divider [plain [[$iterm getInst] getName]]/CLK
+          lappend dividers $divider
+          puts [format "figure divider_%s %.3f %s" [get_name $clock] [arrival [get_pins $divider]] $divider]
+        }
+      }
+    }
+  }
+}
+
 # core clock sinks
-# A macro's A_BIST_CLK is on the A_CLK net, so only A_CLK stands for it.
+# A macro's A_BIST_CLK is on the A_CLK net, so only A_CLK stands for it. The design has no clock gates, which would
+# be listed here too.
 set sinks [dict create]
 # The timer also lists registers of other clocks under core_clk, so each pin's own clocks are asked.
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set name [get_full_name $pin]
-  if {[string match */A_BIST_CLK $name] || "core_clk" ni [get_full_name [get_property $pin clocks]]} {
+  if {[string match */A_BIST_CLK $name] || $name in $dividers || "core_clk" ni [get_full_name [get_property $pin clocks]]} {
     continue
   }
   dict set sinks $name [arrival $pin]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    puts "FAIL: [$inst getName] is a clock gate, which this check does not count"
+    exit 1
+  }
 }
 set macro_clocks {}
 set macro_inst [dict create]
@@ -273,7 +310,7 @@ foreach port [get_ports {smp_i[*] smp_q[*] smp_valid}] {
     }
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal]} {
-        foreach capture [capture_registers $output 3] {
+        foreach capture [capture_registers $output 16] {
           dict set port_arrivals $capture [arrival [get_pins $capture]]
         }
       }
