@@ -160,42 +160,6 @@ proc instance_state {} {
 }
 set before [instance_state]
 
-# rebuffer strings
-# The flow's repair leaves strings of rebuffer cells on side paths, ten buf_1 in a row after u_shist parity_q[1] on the
-# first layout. A rebuffer driven by another rebuffer that has no other load goes, and the repair below sizes the
-# drivers of those nets first and buffers only what sizing cannot mend. The names are checked one by one, because
-# remove_buffers strips every buffer of the design when its list is empty or matches nothing.
-set block [ord::get_db_block]
-set strung {}
-foreach inst [$block getInsts] {
-  if {![string match *rebuffer* [$inst getName]] || [$inst isDoNotTouch] || [$inst findITerm A] eq "NULL"} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  if {$input eq "NULL"} {
-    continue
-  }
-  set driver ""
-  set loads 0
-  foreach iterm [$input getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$driver ne "" && $loads == 1 && [string match *rebuffer* [$driver getName]]} {
-    set cell [get_cells -quiet [$inst getName]]
-    if {[llength $cell] == 1} {
-      lappend strung $cell
-    }
-  }
-}
-puts "eco: [llength $strung] rebuffer cells in strings"
-if {[llength $strung] > 0} {
-  remove_buffers {*}$strung
-}
-
 # max capacitance and slew
 # The parasitics are sign-off's, so the margins only allow for nets that get longer when they are routed again.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -227,6 +191,9 @@ dict for {pin ratio} [capacitance_violators] {
 }
 
 # setup and hold
+# Sizing goes first, so that the buffering after it works on what sizing cannot mend and strings no new repeaters on
+# the paths that the flow's repair had buffered. Removing the flow's rebuffer strings with remove_buffers took the
+# session past 47 GB and was dropped.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
