@@ -62,15 +62,27 @@ proc capacitance_violators {} {
   return $ratios
 }
 
+# Setup is read and repaired with scan enable low, as every sign-off mode that times setup at the core clock holds it.
+# Left free, the scan data inputs of the report registers showed setup misses on the divided clock that no mode has.
+proc functional {on} {
+  if {$on} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 proc report_eco {stage} {
   set endpoints [all_registers -data_pins]
   foreach scene {slow fast} {
     foreach {delay check} {max setup min hold} {
+      functional [expr {$check eq "setup"}]
       set path [worst_path $delay $scene $endpoints]
       puts [format "eco %-9s %-4s %-5s %7.3f ns at %s" $stage $scene $check [expr {[$path slack] * 1e9}] \
         [get_full_name [$path pin]]]
     }
   }
+  functional 0
   set violators [capacitance_violators]
   puts [format "eco %-9s max capacitance %d pins over: %s" $stage [dict size $violators] [dict keys $violators]]
 }
@@ -138,10 +150,12 @@ proc endpoint_slacks {pins} {
   return $slacks
 }
 set watched {}
+functional 1
 foreach path [find_timing_paths -path_delay max -scenes slow -to [all_registers -data_pins] -slack_max $setup_margin \
     -group_path_count 1000 -endpoint_path_count 1] {
   lappend watched [$path pin]
 }
+functional 0
 puts [format "eco before    %d endpoints under the setup margin" [llength $watched]]
 
 proc instance_state {} {
@@ -194,12 +208,16 @@ dict for {pin ratio} [capacitance_violators] {
 # Sizing goes first, so that the buffering after it works on what sizing cannot mend and strings no new repeaters on
 # the paths that the flow's repair had buffered. Removing the flow's rebuffer strings with remove_buffers took the
 # session past 47 GB and was dropped.
+functional 1
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
+functional 0
 repair_timing -hold -hold_margin $hold_margin -verbose
 step_time repair
 report_eco repaired
+functional 1
 set repaired [endpoint_slacks $watched]
+functional 0
 
 # legalize new and resized cells
 # Cells further than 10 um from them are held in place. With all other cells held, a resized register moved 68 um to
@@ -340,7 +358,10 @@ step_time fill
 read_extracted 5_4_eco_after
 step_time extract
 report_eco after
-foreach pin $watched estimate $repaired extracted [endpoint_slacks $watched] {
+functional 1
+set extracted [endpoint_slacks $watched]
+functional 0
+foreach pin $watched estimate $repaired extracted $extracted {
   puts [format "eco watched  %7.3f ns estimated, %7.3f ns extracted at %s" $estimate $extracted [get_full_name $pin]]
 }
 
