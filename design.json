@@ -69,6 +69,7 @@
       "+test=workload",
       "+test=limits_alpha",
       "+test=limits_bank",
+      "+test=long",
       "+test=spi",
       "+test=resets",
       "+test=bist"

@@ -164,14 +164,15 @@ Every run also watches the pins from its first reset release:
    * - SPI
      - ``spi_miso`` low while ``spi_cs_n`` is high
    * - Watchdog
-     - 3 ms of simulated time
+     - 3 ms of simulated time, 3.5 ms in the ``long`` run
 
 The SPI model starts with ``spi_cs_n`` low for 1 ns. A simulator applies an
 asynchronous clear on its edge only, so a chip select held high from time 0
 would leave the SPI bit counter at its random start value in the runs from
 random starts.
 
-The eight runs take 3 to 5 s together on the RTL, against a limit of 40 s,
+The ``long`` run (below) streams past sample 2\ :sup:`18` and slot 255.
+The nine runs take 6 to 8 s together on the RTL, against a limit of 40 s,
 and the sign-off bench check takes 13 to 20 s with the build. They also pass
 on the synthesised netlist from three random starts and from all ones.
 
@@ -252,8 +253,9 @@ Own tests
 Mutants and coverage
 --------------------
 
-These results come from ``signoff run signoff/meilen_bd.toml --only
-mutants,coverage``, with the draw named in the first column.
+The mutant results come from ``signoff run signoff/meilen_bd.toml -j 4
+--only mutants``, with the ``--seed`` option named in the first column, and
+the coverage from ``--only coverage``. Both include the ``long`` run.
 
 .. list-table::
    :header-rows: 1
@@ -261,38 +263,120 @@ mutants,coverage``, with the draw named in the first column.
    * - Draw
      - All modules (bar 85%)
      - Control logic (bar 70%)
-     - Lines (bar 90%)
-     - Branches (bar 90%)
    * - Default
      - 28 of 30
      - 19 of 20
-     - 984 of 991
-     - 412 of 417
    * - ``--seed 1``
-     - 25 of 30, below the bar
-     - 16 of 20
-     - 984 of 991
-     - 412 of 417
+     - 27 of 30
+     - 18 of 20
    * - ``--seed 2``
      - 28 of 30
      - 15 of 20
-     - 984 of 991
-     - 412 of 417
    * - ``--seed 3``
-     - 30 of 30
+     - 29 of 30
      - 18 of 20
-     - 984 of 991
-     - 412 of 417
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coverage
+     - Reached
+     - Bar
+   * - Lines
+     - 979 of 986
+     - 90%
+   * - Branches
+     - 410 of 415
+     - 90%
+
+The lines and branches not reached are the SNR limits (S = 0, and a result
+below 0 or above 255), the hold of a drained record while the report FIFO is
+full, and the default arm of the BIST state machine.
 
 Before the runs gained their checks of test mode, of ``rpt_clk`` in reset,
 of the read answer across a write, and the cases ``drops``, ``faint``,
 ``alpha19``, ``stall``, ``bist_edge`` and the new ``window``, the default
 draw caught 26 of 30 and 18 of 20, and ``--seed 2`` 21 of 30 and 14 of 20.
-Every survivor that is left is listed below.
 
-The lines and branches not reached are the SNR limits (S = 0, and a result
-below 0 or above 255), the hold of a drained record while the report FIFO is
-full, and the default arm of the BIST state machine.
+The ``--seed 1`` draw then caught 25 of 30, below the bar, and 16 of 20. Its
+nine survivors are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Place
+     - Mutant
+     - Caught by
+   * - ``drain.sv``, line 166
+     - ``desc_q`` never reset
+     - ``resets``, reset in test mode with the clock stopped.
+       ``DESC_COUNT`` reads 1
+   * - ``est.sv``, line 190
+     - Bit 14 of ``pair_q + 1`` inverted, bank 1
+     - ``long``. The record of slot 255 has snr 171 instead of 201
+   * - ``reset_sync.sv``, line 11
+     - First stage of the sample reset synchronizer stuck at 1
+     - ``resets``, case ``reset_cut``. One sample is lost after the
+       release instead of two
+   * - ``mbist.sv``, line 132
+     - ``func_hold`` low in the RELEASE state of BIST
+     - ``bist``, case ``bist_cut``. The first sample used was taken 46.3 ns
+       before ``irq`` rose, against 26.3 ns without the mutant
+   * - ``smp_hist.sv``, line 88
+     - Macro read while serving from the assembly register
+     - Not caught, see below
+   * - ``corr_hist.sv``, line 43
+     - Bank 0 read for odd entries too
+     - Not caught, see below
+   * - ``spi_port.sv``, line 57
+     - ``data_q`` never reset
+     - Not caught, see below
+   * - ``est.sv``, line 492
+     - ``signal_q`` loaded in every step
+     - Not caught, see below
+   * - ``regs.sv``, line 145
+     - ``DROP_LATE`` counter adds 0
+     - Not caught, see below
+
+In the ``resets`` run, ``clk`` is stopped while slot 0 of case ``reset_mid``
+drains, ``test_mode`` is raised, and ``rst_n`` is pulsed low for 50 ns with
+the clock still stopped, as scan applies it. The clock then runs four cycles
+in test mode before ``test_mode`` falls, and every register must read its
+reset value. A flip-flop that the reset leaves set reaches a counter in those
+four cycles.
+
+In case ``reset_cut`` the samples at the first two ``smp_clk`` edges after
+the release of ``rst_n`` must be lost, at all four release phases. The
+sample reset passes two flip-flops before the input registers take their
+first word, so the third edge is the first that can deliver one. The
+interface allows a third sample to be lost, which metastability in the
+synchronizer can cause.
+
+In case ``bist_cut`` no sample taken one sample period and four core cycles
+(39.1 ns) or more before ``irq`` rises may be used. The restart ends at the
+core edge that sets ``bist_done``, one cycle before ``irq`` rises, and the
+sample FIFO hands a word to the core at most one sample period and three core
+cycles after the edge that takes it. An earlier word therefore reached the
+core during BIST. Without the mutant, the sample taken 36.3 ns before ``irq``
+is discarded.
+
+The ``long`` run streams 263,934 words at alpha 43, GAP 1, GUARD 0 and
+SLOT_LEN 1,024. The testbench drives the first 260,552 as silence, and case
+``long`` holds the rest: noise, a burst whose peak is on sample
+2\ :sup:`18` + 8, a pause of 40 words after its release, and the samples
+that close slot 256. The newest word of the peak's window is word
+2\ :sup:`15` + 1 of the sample history, still in the assembly register when
+it is read, and the estimator's word count for its bank passes 2\ :sup:`14`
+inside the window. The case generator checks that the record would change if
+that word came from the macro. All 257 descriptors are compared exactly, so
+the run also covers sample indices above 2\ :sup:`18` and slot numbers above
+255. It takes about 3 s of the bench's time.
+
+The ``--seed 3`` draw also leaves bit 18 of the scaled energy stuck at 0 in
+a row of the threshold sum (``cfar.sv``, line 56). It survives the bench as
+it was before these checks as well, and no case has been made for it yet.
+Every other survivor is listed below.
 
 Survivors that no test at the pins can reach
 --------------------------------------------
@@ -325,20 +409,10 @@ allows, or changes it only by an amount that the interface leaves open.
        468 samples after its peak, and the core takes at most one sample per
        cycle, so this holds at every setting and clock ratio
    * - ``--seed 1``
-     - ``drain`` ``desc_q`` never reset
-     - Its input is 0 in every cycle of a reset, and a reset must last 50 ns
-       with ``clk`` running
-   * - ``--seed 1``
      - ``smp_hist`` reads the macro when serving from the assembly register;
        ``corr_hist`` reads bank 0 for odd entries too
      - An extra read whose data are never selected. Where it meets a write,
        the macro writes through, so the stored word is the same
-   * - ``--seed 1``
-     - ``est`` bit 14 of ``pair_q + 1`` inverted
-     - ``pair_q`` takes part only in the compare with the word being
-       assembled. That word closes a window of 17 words, so it is the ninth
-       read of its bank, after eight increments that cancel the error. Only a
-       window across a multiple of 2\ :sup:`18` samples could show it
    * - ``--seed 1``
      - ``spi_port`` ``data_q`` never reset
      - It is loaded at the end of every frame that raises a request, before
@@ -350,16 +424,6 @@ allows, or changes it only by an amount that the interface leaves open.
    * - ``--seed 1``
      - ``regs`` ``DROP_LATE`` counter adds 0
      - Legal operation never drops a record late
-   * - ``--seed 1``
-     - First stage of the sample reset synchronizer stuck at 1
-     - Samples are accepted one ``smp_clk`` edge earlier after the release,
-       inside the three samples that the interface allows to be lost
-   * - ``--seed 1``
-     - ``func_hold`` low in the RELEASE state of BIST
-     - Detection restarts two core cycles earlier. No sample reaches a macro
-       through the correlator in two cycles and the report FIFO is empty, so
-       the access rule holds, and the first accepted sample moves by at most
-       two words, which the interface leaves open
    * - ``--seed 2``
      - ``drain`` drop of a report only during a restart
      - The report FIFO never fills, so ``DROP_REPORT`` is 0 either way
@@ -402,8 +466,6 @@ Not covered
 - Scan shift through the inserted chains, with ``spi_cs_n`` high, is not
   simulated. The RTL has no chains, and the runs check only the forced-low
   ``rpt_valid`` and the SPI clear bypass.
-- The sample index is never run past 2\ :sup:`18` samples, and the slot
-  number never past 255.
 - The overrun count is checked only for being above 0. An even number of
   overrun events between two core clock edges cancels in the toggle
   synchronizer, which only a held or much slowed core clock can cause.

@@ -33,6 +33,7 @@ CFG_SLOTS = 5
 CFG_RELEASED = 6
 CFG_DESCRIPTORS = 7
 CFG_MARK = 8
+CFG_LEAD = 9
 CFG_FRAMES = 16
 CFG_END = 0xFFFFFFFF
 
@@ -109,6 +110,8 @@ class Segment:
         self.mark = 0
         self.lost = set()
         self.edge_peak = False
+        # leading words of silence that the bench drives itself
+        self.lead = 0
 
     def kept(self, first=0):
         keep = self.valid == 1
@@ -174,7 +177,7 @@ def write_segment(folder, segment, results):
         expected.extend(expected_words(segment, result))
     first = results[0]
     config = [0] * CFG_FRAMES
-    config[CFG_STIM_COUNT] = len(segment.i)
+    config[CFG_STIM_COUNT] = len(segment.i) - segment.lead
     config[CFG_EXP_COUNT] = len(expected)
     config[CFG_MODE] = segment.mode
     config[CFG_VARIANTS] = len(results)
@@ -183,12 +186,14 @@ def write_segment(folder, segment, results):
     config[CFG_RELEASED] = sum(len(s.released) for s in first.slots)
     config[CFG_DESCRIPTORS] = len(first.descriptors())
     config[CFG_MARK] = segment.mark
+    config[CFG_LEAD] = segment.lead
     config.extend(segment.frames)
     config.append(CFG_END)
     base = os.path.join(folder, segment.name)
     write_lines(base + "_cfg.hex", [f"{word:08X}" for word in config])
+    tail = slice(segment.lead, None)
     write_lines(base + "_stim.hex", [f"{v:01X}{i & 0xFF:02X}{q & 0xFF:02X}"
-                                     for v, i, q in zip(segment.valid, segment.i, segment.q)])
+                                     for v, i, q in zip(segment.valid[tail], segment.i[tail], segment.q[tail])])
     write_lines(base + "_exp.hex", [f"{kind:02X}{word:016X}" for kind, word in expected])
 
 
@@ -617,11 +622,63 @@ def stall():
     return segment, [result]
 
 
+def long_stream():
+    """A peak on sample 2^18 + 8, after silence that the bench drives itself.
+
+    The newest word of the window is word 2^15 + 1 of the sample history, in
+    bank 1, and the estimator's word count for that bank passes 2^14 within the
+    window. smp_valid pauses after the release, so that word is read from the
+    assembly register. The stream closes slot 256, so slot numbers pass 255 as
+    well.
+    """
+    settings = model.Settings(alpha=43, gap=1, guard=0, slot_len=1024)
+    span_back = 2 * (settings.span - 1)
+    rng = np.random.default_rng(1919)
+    top = (1 << 18) + 8
+    lead = top - 1600
+    length = stream_length(settings, 257)
+    signal = np.zeros(length, dtype=complex)
+    signal[lead:] = gaussian(rng, length - lead, 3.0)
+    add_bursts(signal, rng, [(top - span_back, 70.0, 0.8)])
+    i, q = quantize(signal)
+    probe = Segment("long", settings, i, q)
+    peaks = {p.index: p for p in probe.evaluate().peaks}
+    assert top in peaks, "burst peak not on sample 2^18 + 8"
+    after = peaks[top].released_at
+    lane = (top >> 1) & 3
+    assert lane + (after - top) // 2 < 3, "newest word complete before the release"
+
+    # the same window with the newest word taken from the macro, which still
+    # holds the word of 2048 samples earlier, must give another record
+    window = [top - 2 * k for k in range(settings.span) if (top - 2 * k) >> 3 == top >> 3]
+    macro_i = i.copy()
+    macro_q = q.copy()
+    for n in window:
+        macro_i[n] = i[n - 2048]
+        macro_q[n] = q[n - 2048]
+    assert model.window_estimate(macro_i, macro_q, top) != model.window_estimate(i, q, top)
+
+    valid = np.ones(length + 40, dtype=np.int64)
+    valid[after + 1:after + 41] = 0
+    keep = valid == 1
+    words_i = np.zeros(length + 40, dtype=np.int64)
+    words_q = np.zeros(length + 40, dtype=np.int64)
+    words_i[keep] = i
+    words_q[keep] = q
+    words_i[~keep] = rng.integers(-128, 128, size=40)
+    words_q[~keep] = rng.integers(-128, 128, size=40)
+    segment = Segment("long", settings, words_i, words_q, valid=valid)
+    segment.lead = lead
+    result = segment.evaluate()
+    assert len(result.slots) == 257 and result.slots[255].records
+    return segment, [result]
+
+
 CASES = [single, slots, late, drops, workload, lambda: alpha_segment("alpha0", 0, 1111),
          lambda: alpha_segment("alpha12", 12, 1212),
          # alpha 19 sets the lower threshold rows, and E near 2^12 makes their low bits count
          lambda: alpha_segment("alpha19", 19, 1616, sigma=25.0), faint, bank, window, bist_pre, bist_post,
-         reset_mid, reset_cut, bist_cut, bist_edge, stall]
+         reset_mid, reset_cut, bist_cut, bist_edge, stall, long_stream]
 
 
 def main():

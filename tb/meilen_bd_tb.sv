@@ -42,6 +42,7 @@ module meilen_bd_tb;
   localparam int CFG_RELEASED = 6;
   localparam int CFG_DESCRIPTORS = 7;
   localparam int CFG_MARK = 8;
+  localparam int CFG_LEAD = 9;
   localparam int CFG_FRAMES = 16;
   localparam logic [31:0] CFG_END = 32'hFFFF_FFFF;
   localparam logic [31:0] CFG_UNREAD = 32'hDEAD_BEEF;
@@ -154,7 +155,11 @@ module meilen_bd_tb;
 
   real watchdog_us = 3000.0;
 
+  // the long run streams 2.6 ms of samples
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "long")
+      watchdog_us = 3500.0;
     #(watchdog_us * 1000.0);
     fail("watchdog expired");
   end
@@ -443,6 +448,9 @@ module meilen_bd_tb;
   event hook;
   int hook_word = -1;
 
+  // smp_clk edge that takes each word of the stimulus
+  realtime word_taken[0:STIM_MAX-1];
+
   function automatic real input_delay();
     return 1.0 + real'($urandom_range(0, 35)) / 10.0;
   endfunction
@@ -463,6 +471,7 @@ module meilen_bd_tb;
         -> hook;
       if (w == int'(cfg[CFG_MARK]))
         mark_time = $realtime;
+      word_taken[w] = $realtime + 10.0;
       #(input_delay());
       smp_valid = stim[w][16];
       smp_i = stim[w][16] ? stim[w][15:8] : 8'($urandom);
@@ -472,6 +481,16 @@ module meilen_bd_tb;
       @(posedge smp_clk);
       #(input_delay());
       smp_valid = 1'b0;
+    end
+  endtask
+
+  task automatic stream_silence(int words);
+    repeat (words) begin
+      @(posedge smp_clk);
+      #(input_delay());
+      smp_valid = 1'b1;
+      smp_i = '0;
+      smp_q = '0;
     end
   endtask
 
@@ -496,12 +515,15 @@ module meilen_bd_tb;
   int drive_release;
   real drive_release_ns;
   int drive_noise_words;
+  int drive_silence_words;
   bit drive_pending = 1'b0;
 
   initial forever begin
     wait (drive_pending);
     if (drive_noise_words > 0)
       stream_noise(drive_noise_words);
+    else if (drive_silence_words > 0)
+      stream_silence(drive_silence_words);
     else
       stream_words(drive_first, drive_last, drive_hold, drive_assert, drive_release, drive_release_ns);
     drive_pending = 1'b0;
@@ -516,12 +538,21 @@ module meilen_bd_tb;
     drive_release = release_word;
     drive_release_ns = release_ns;
     drive_noise_words = 0;
+    drive_silence_words = 0;
     drive_pending = 1'b1;
     wait (!drive_pending);
   endtask
 
   task automatic drive_noise(int words);
     drive_noise_words = words;
+    drive_silence_words = 0;
+    drive_pending = 1'b1;
+    wait (!drive_pending);
+  endtask
+
+  task automatic drive_silence(int words);
+    drive_noise_words = 0;
+    drive_silence_words = words;
     drive_pending = 1'b1;
     wait (!drive_pending);
   endtask
@@ -567,9 +598,13 @@ module meilen_bd_tb;
     wait_cycles(2000);
   endtask
 
+  // variant of the last exact comparison, -1 if none matched
+  int matched_variant = -1;
+
   task automatic check_exact(bit prefix);
     int best = -1;
     int best_length = -1;
+    matched_variant = -1;
     for (int v = 0; v < variant_count; v++) begin
       int length = variant_last[v] - variant_first[v];
       int same = 0;
@@ -579,6 +614,7 @@ module meilen_bd_tb;
       if (same == rx_desc.size() && (prefix ? rx_desc.size() <= length : rx_desc.size() == length)) begin
         if (variant_count > 1)
           $display("%s: descriptors match variant %0d", case_name, v);
+        matched_variant = v;
         return;
       end
       if (same > best_length) begin
@@ -740,6 +776,8 @@ module meilen_bd_tb;
     load_case(name);
     configure();
     start_collection();
+    if (cfg[CFG_LEAD] != 0)
+      drive_silence(int'(cfg[CFG_LEAD]));
     drive_words(0, int'(cfg[CFG_STIM_COUNT]));
     wait_descriptors(longint'(cfg[CFG_DESCRIPTORS]) * 20 + 4000);
     check_descriptors(1'b0, 1'b1);
@@ -860,6 +898,12 @@ module meilen_bd_tb;
     settle("full banks");
     pulse_reset();
     run_segment("window");
+  endtask
+
+  // sample index past 2^18 and slot numbers past 255
+  task automatic test_long();
+    start_bench();
+    run_segment("long");
   endtask
 
   // register access
@@ -1080,6 +1124,14 @@ module meilen_bd_tb;
     smp_valid = 1'b0;
   endtask
 
+  // the sample reset passes two flip-flops before the input registers take
+  // their first sample, so the words at the first two smp_clk edges after the
+  // release are lost, although the interface allows three
+  task automatic check_release_loss();
+    if (matched_variant >= 0 && matched_variant < 2)
+      error($sformatf("reset_cut: %0d samples lost after the release, at least 2 expected", matched_variant));
+  endtask
+
   // rst_n in mid-traffic, then a frame cut by chip select and an access right after it
   task automatic reset_cut_once(real release_ns);
     int release_word;
@@ -1157,6 +1209,41 @@ module meilen_bd_tb;
     settle("test mode");
   endtask
 
+  // rst_n in test mode with the clock stopped while a slot drains, as scan
+  // applies it. Every flip-flop must clear without a clock edge. The clock
+  // runs a few cycles in test mode before the switch back, so that an event
+  // register left set is counted.
+  task automatic test_mode_reset();
+    pulse_reset();
+    load_case("reset_mid");
+    configure();
+    start_collection();
+    fork
+      drive_words(0, int'(cfg[CFG_STIM_COUNT]));
+      begin
+        wait (rx_bytes >= 1);
+        @(negedge clk);
+        clock_held = 1'b1;
+        monitors_on = 1'b0;
+        #1.0;
+        test_mode = 1'b1;
+        #10.0;
+        rst_n = 1'b0;
+        #50.0;
+        rst_n = 1'b1;
+        #10.0;
+        clock_held = 1'b0;
+        wait_cycles(4);
+        @(negedge clk);
+        test_mode = 1'b0;
+      end
+    join
+    #100.0;
+    monitors_on = 1'b1;
+    check_reset_values("after a reset in test mode with the clock stopped");
+    settle("reset in test mode with the clock stopped");
+  endtask
+
   task automatic test_resets();
     logic [63:0] before_reset[$];
     int release_word;
@@ -1220,6 +1307,7 @@ module meilen_bd_tb;
     end
     wait_descriptors(4000);
     check_descriptors(1'b0, 1'b1);
+    check_release_loss();
     expect_reg(GUARD, 16'h0040, "frame cut by reset");
     settle("preamble cut by reset, release at 0.5 ns");
 
@@ -1272,10 +1360,12 @@ module meilen_bd_tb;
       reset_cut_once(phase);
       wait_descriptors(4000);
       check_descriptors();
+      check_release_loss();
       settle($sformatf("preamble cut by reset, release at %0.1f ns", phase));
     end
 
     test_mode_switch();
+    test_mode_reset();
   endtask
 
   // memory self-test
@@ -1412,6 +1502,9 @@ module meilen_bd_tb;
   task automatic bist_cut();
     realtime request;
     realtime lead;
+    realtime irq_rise;
+    int first;
+    realtime early;
     load_case("bist_cut");
     configure();
     start_collection();
@@ -1428,12 +1521,25 @@ module meilen_bd_tb;
       end
       begin
         wait (irq === 1'b1);
+        irq_rise = $realtime;
         quiet = 1'b0;
-        $display("bist_cut: irq %0.1f ns after the request, %0.1f ns expected", $realtime - request, bist_span);
+        $display("bist_cut: irq %0.1f ns after the request, %0.1f ns expected", irq_rise - request, bist_span);
       end
     join
     wait_descriptors(longint'(cfg[CFG_DESCRIPTORS]) * 20 + 4000);
     check_descriptors(1'b0, 1'b1);
+
+    // the restart ends one core cycle before irq rises, and the sample FIFO
+    // hands a word to the core at most one sample period and three core
+    // cycles after the edge that takes it. A word taken earlier reached the
+    // core during BIST and must have been discarded.
+    if (matched_variant >= 0) begin
+      first = int'(cfg[CFG_RELEASE_WORD]) + 1 + matched_variant - (int'(cfg[CFG_VARIANTS]) - 1) / 2;
+      early = irq_rise - word_taken[first];
+      $display("bist_cut: first sample taken %0.1f ns before irq", early);
+      if (early >= 10.0 + 4.0 * period_ns)
+        error($sformatf("bist_cut: a sample taken %0.1f ns before irq was used", early));
+    end
     foreach (rx_desc[k])
       if (slot_of(rx_desc[k]) != 0)
         error($sformatf("bist_cut: record outside slot 0: %s", show(rx_desc[k])));
@@ -1450,6 +1556,7 @@ module meilen_bd_tb;
       "workload": test_workload();
       "limits_alpha": test_limits_alpha();
       "limits_bank": test_limits_bank();
+      "long": test_long();
       "spi": test_spi();
       "resets": test_resets();
       "bist": test_bist();

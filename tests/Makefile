@@ -9,7 +9,7 @@ SRAMS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 RTL = $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
              -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j 4
-TESTS := single slots workload limits_alpha limits_bank spi resets bist
+TESTS := single slots workload limits_alpha limits_bank spi resets bist long
 PERIOD_NS := 7.272
 
 export TMPDIR := /tmp
