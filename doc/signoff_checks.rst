@@ -86,9 +86,11 @@ Items are reported per layer as straps (rails, straps and the core ring), via
 stacks (the arrays and their landing pads), pad connections (anything over a
 pad cell) and macro pins. The target also draws the IR drop and the use of
 the bar as 5 um a pixel pictures, ``runs/meilen_bd_ir_NET.png`` and
-``runs/meilen_bd_current_NET.png``, through KLayout's Python module, or
-through ImageMagick when that module is missing. Drop is drawn against 2% of
-the supply and current against the bar, with white above full scale.
+``runs/meilen_bd_current_NET.png``, through ImageMagick (Debian package
+``imagemagick``). Drop is drawn in mV against 2% of the supply and current in
+percent of the bar, each with a colour scale, white above full scale and the
+worst point marked. Without ImageMagick the check still runs and prints that
+it drew no picture.
 
 The hand-made inputs in ``tests/cases/current_density_ok`` and
 ``current_density_over`` hold five segments each on the placed grid. The

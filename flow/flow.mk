@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 OPENROAD_BATCH = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 .PHONY: synth floorplan place cts route finish chip ci-flow flow-checks check-floorplan check-floorplan-bad flow-checks-bad \
-	sram-views place-image route-image
+	sram-views place-image route-image unit-image
 
 # sram views with the output load limit in the right unit
 SRAM_LIBS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,\
@@ -147,3 +147,6 @@ place-image:
 
 route-image:
 	ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb QT_QPA_PLATFORM=offscreen $(OPENROAD_BATCH) flow/route_image.tcl
+
+unit-image:
+	ROUTED_ODB=$(or $(ROUTED_ODB),$(FLOW_RESULTS)/6_final.odb) openroad -python -no_splash -exit flow/unit_image.py

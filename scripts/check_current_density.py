@@ -4,10 +4,11 @@ import glob
 import math
 import os
 import re
-import subprocess
 import sys
 
 import odb
+
+import picture
 
 SCALE = 1.25
 SHARE = 0.70
@@ -181,7 +182,8 @@ def number(path, line, text):
     return value
 
 
-CONVERT = "/usr/bin/convert"
+MAP_BACKGROUND = (40, 40, 40)
+MARK = "#ff40ff"
 
 
 # blue through green and yellow to red at full scale, white above it
@@ -196,40 +198,38 @@ def colour(value):
     return stops[-1][1]
 
 
-def write_picture(path, width, height, pixels, full_scale):
-    background = (40, 40, 40)
-    try:
-        import klayout.lay
-    except ImportError:
-        klayout = None
-    if klayout is not None:
-        buffer = klayout.lay.PixelBuffer(width, height)
-        buffer.fill(0xff000000 | background[0] << 16 | background[1] << 8 | background[2])
-        for (i, j), value in pixels.items():
-            if 0 <= i < width and 0 <= j < height:
-                red, green, blue = colour(value / full_scale)
-                buffer.set_pixel(i, height - 1 - j, 0xff000000 | red << 16 | green << 8 | blue)
-        buffer.write_png(path)
-        return "KLayout"
+def write_map(path, title, pixels, full_scale, scale_title, ticks, over_label, worst):
+    width = int(math.ceil(die.xMax() / units / PICTURE_UM_PER_PIXEL))
+    height = int(math.ceil(die.yMax() / units / PICTURE_UM_PER_PIXEL))
+    left, top = 12, 36
+    panel = left + width + 24
+    drawing = picture.Picture(panel + 170, top + height + 12, "white")
+    drawing.text(left, 22, title, size=15, bold=True)
 
-    # ImageMagick's convert, where it is the real one, from a plain PPM
-    if not os.path.isfile(CONVERT):
-        return None
-    probe = subprocess.run([CONVERT, "-version"], capture_output=True, text=True)
-    if "ImageMagick" not in probe.stdout:
-        return None
-    grid = [[background] * width for _ in range(height)]
+    rows = [[MAP_BACKGROUND] * width for _ in range(height)]
     for (i, j), value in pixels.items():
         if 0 <= i < width and 0 <= j < height:
-            grid[height - 1 - j][i] = colour(value / full_scale)
-    ppm = path[:-len(".png")] + ".ppm"
-    with open(ppm, "w") as stream:
-        stream.write(f"P3\n{width} {height}\n255\n")
-        for line in grid:
-            stream.write(" ".join(f"{r} {g} {b}" for r, g, b in line) + "\n")
-    subprocess.run([CONVERT, ppm, path], check=True)
-    os.remove(ppm)
-    return "ImageMagick"
+            rows[height - 1 - j][i] = colour(value / full_scale)
+    drawing.raster(left, top, rows)
+
+    # worst point, labelled to the right where the label fits inside the map
+    x_um, y_um, lines = worst
+    x = left + x_um / PICTURE_UM_PER_PIXEL
+    y = top + height - y_um / PICTURE_UM_PER_PIXEL
+    room = left + width - (x + 21)
+    needed = max(picture.text_width(words) for words in lines)
+    side = 1 if room >= needed or room > x - 21 - left else -1
+    label_y = min(max(y + 4, top + 16), top + height - 22)
+    drawing.circle(x, y, 8, MARK, 2)
+    drawing.line(x + side * 8, y, x + side * 18, label_y - 4, MARK, 2)
+    for index, words in enumerate(lines):
+        drawing.text(x + side * 21, label_y + 15 * index, words, colour="white", anchor="start" if side > 0 else "end",
+                     under="#000000")
+
+    colour_bar_height = round(0.6 * height)
+    picture.colour_bar(drawing, panel, top, colour_bar_height, colour, ticks, scale_title,
+                       over_colour=colour(2.0), over_label=over_label)
+    return drawing.save(path)
 
 
 # widest shape that holds every point, across the segment's direction
@@ -368,8 +368,6 @@ for current_path in current_files:
         drops.append((number(voltage_path, line, row[3]), number(voltage_path, line, row[4]), SCALE * drop))
     worst_drop = max(drop for _, _, drop in drops)
     print(f"{net_name} drop at {SCALE} times the current: {1e3 * worst_drop:.2f} mV ({100 * worst_drop / supply_volts:.2f}%)")
-    width = int(math.ceil(die.xMax() / units / PICTURE_UM_PER_PIXEL))
-    height = int(math.ceil(die.yMax() / units / PICTURE_UM_PER_PIXEL))
     drop_pixels = {}
     for x, y, drop in drops:
         key = (int(x / PICTURE_UM_PER_PIXEL), int(y / PICTURE_UM_PER_PIXEL))
@@ -379,16 +377,25 @@ for current_path in current_files:
         key = (int(x / PICTURE_UM_PER_PIXEL), int(y / PICTURE_UM_PER_PIXEL))
         use_pixels[key] = max(use_pixels.get(key, 0.0), use)
     # drop is drawn against 2% of the supply, current against the bar
-    pictures = [(f"meilen_bd_ir_{net_name}.png", drop_pixels, 0.02 * supply_volts),
-                (f"meilen_bd_current_{net_name}.png", use_pixels, 1.0)]
-    for name, pixels, full_scale in pictures:
+    full_mv = 1e3 * 0.02 * supply_volts
+    x, y, drop = max(drops, key=lambda node: node[2])
+    worst_node = (x, y, [f"worst {1e3 * drop:.2f} mV", f"at ({x:.1f}, {y:.1f}) um"])
+    use, layer, _, _, _, _, (x, y) = max(items)
+    worst_item = (x, y, [f"worst {100 * use:.1f}% on {layer}", f"at ({x:.1f}, {y:.1f}) um"])
+    pictures = [(f"meilen_bd_ir_{net_name}.png", f"{net_name} IR drop, currents scaled by {SCALE:g}", drop_pixels,
+                 0.02 * supply_volts, ["IR drop, mV", f"full scale 2% of {supply_volts:g} V"],
+                 [(k / 4, f"{full_mv * k / 4:g}") for k in range(5)], f"> {full_mv:g}", worst_node),
+                (f"meilen_bd_current_{net_name}.png", f"{net_name} current density, currents scaled by {SCALE:g}",
+                 use_pixels, 1.0, ["current, % of bar", f"100% is the bar, {100 * SHARE:.0f}% of", "the DC current limit"],
+                 [(k / 4, f"{25 * k}") for k in range(5)], "> 100", worst_item)]
+    for name, *drawn in pictures:
         path = os.path.join(picture_folder, name)
         os.makedirs(picture_folder, exist_ok=True)
-        tool = write_picture(path, width, height, pixels, full_scale)
+        tool = write_map(path, *drawn)
         if tool:
-            print(f"picture {path} ({width} x {height}, {PICTURE_UM_PER_PIXEL:g} um a pixel, by {tool})")
+            print(f"picture {path} ({PICTURE_UM_PER_PIXEL:g} um a pixel, by {tool})")
         else:
-            print(f"no picture: no plotting path on this machine (KLayout's Python module or ImageMagick's {CONVERT})")
+            print("no picture: ImageMagick is not on this machine")
 
 if nets_done == 0:
     fail("no net was judged")
