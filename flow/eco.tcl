@@ -341,8 +341,10 @@ proc route_eco {} {
 route_eco
 
 # new nets can break the antenna rules
+# In this session repair_antennas stopped with GRT-0245 (too many arguments) although it was given none, so the
+# repair that it wraps is called directly, with the diode found by the router and one iteration.
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
+  grt::repair_antennas NULL 1 0 0 0
   route_eco
 }
 puts "eco antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]"
