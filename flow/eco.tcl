@@ -16,8 +16,9 @@ read_sdc $::env(FLOW_SDC)
 # scan enable stays free as after the clock tree, so that shift paths keep their hold
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-# the hold exception of cts_post.tcl, which has both corners loaded too
+# the exceptions of cts_post.tcl, which has both corners loaded too
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
+set_false_path -setup -from [get_clocks core_clk] -to [get_clocks rpt_div_clk]
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_touch [get_nets -of_objects [get_pins -hierarchical */u_macro/A_DOUT*]]
 # The delay chains of the scan shift hold step and the report pins look like spare buffers to the func repair, which
