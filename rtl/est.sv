@@ -59,9 +59,12 @@ module est
   logic [1:0]        history_step_q;
   logic [20:0]       history_full;
 
-  // returns, two cycles after the grant
+  // returns, three cycles after the grant
   logic [1:0]        window_valid_q;
+  logic [1:0]        window_valid_q2;
   logic signed [7:0] window_base_q [2];
+  logic signed [7:0] window_base_q2 [2];
+  logic [1:0][63:0]  window_data_q;
   logic [3:0]        lane_inside_q [2];
   logic [3:0]        lane_a_q [2];
   logic [3:0]        lane_b_q [2];
@@ -85,7 +88,7 @@ module est
   logic [POWER_WIDTH-1:0]      power_carry;
   logic [POWER_WIDTH-1:0]      acc_sum_q;
   logic [POWER_WIDTH-1:0]      acc_carry_q;
-  logic [2:0]                  drain_q;
+  logic [3:0]                  drain_q;
   logic                        latch;
 
   // finish
@@ -222,17 +225,22 @@ module est
     end
   end
 
-  // lane symbols and window limits are worked out while the macro reads
+  // lane symbols and window limits are worked out while the macro reads.
+  // the read data takes a register of its own on the way from the
+  // sample-history channel, so the lanes follow a cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid_q <= '0;
+      window_valid_q2 <= '0;
       history_valid_q <= '0;
       history_plus_q <= '0;
     end else if (restart) begin
       window_valid_q <= '0;
+      window_valid_q2 <= '0;
       history_valid_q <= '0;
     end else begin
       window_valid_q <= window_read & window_grant;
+      window_valid_q2 <= window_valid_q;
       history_valid_q <= {history_valid_q[0], history_read && history_grant};
       history_plus_q <= {history_plus_q[0], history_step_q[0]};
     end
@@ -246,8 +254,8 @@ module est
     for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
       logic signed [7:0] symbol;
 
-      assign symbol = window_base_q[bank] + 8'(lane);
-      assign in_window[lane] = window_valid_q[bank] && symbol >= 8'sd0 && symbol <= LAST;
+      assign symbol = window_base_q2[bank] + 8'(lane);
+      assign in_window[lane] = window_valid_q2[bank] && symbol >= 8'sd0 && symbol <= LAST;
       assign negate_a[lane] = CHIPS[{symbol[6:0], 1'b0}];
       assign negate_b[lane] = CHIPS[{symbol[6:0], 1'b1}];
     end
@@ -255,11 +263,15 @@ module est
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         window_base_q[bank] <= '0;
+        window_base_q2[bank] <= '0;
+        window_data_q[bank] <= '0;
         lane_inside_q[bank] <= '0;
         lane_a_q[bank] <= '0;
         lane_b_q[bank] <= '0;
       end else begin
         window_base_q[bank] <= base_q[bank];
+        window_base_q2[bank] <= window_base_q[bank];
+        window_data_q[bank] <= window_data[bank];
         lane_inside_q[bank] <= in_window;
         lane_a_q[bank] <= negate_a;
         lane_b_q[bank] <= negate_b;
@@ -308,8 +320,8 @@ module est
     logic [POWER_WIDTH-1:0] carry;
 
     for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
-      assign lane_i[lane] = lane_inside_q[bank][lane] ? window_data[bank][16*lane+8 +: 8] : 8'd0;
-      assign lane_q[lane] = lane_inside_q[bank][lane] ? window_data[bank][16*lane +: 8] : 8'd0;
+      assign lane_i[lane] = lane_inside_q[bank][lane] ? window_data_q[bank][16*lane+8 +: 8] : 8'd0;
+      assign lane_q[lane] = lane_inside_q[bank][lane] ? window_data_q[bank][16*lane +: 8] : 8'd0;
       assign fold[2*lane] = lane_i[lane][6:0] ^ {7{lane_i[lane][7]}};
       assign fold[2*lane+1] = lane_q[lane][6:0] ^ {7{lane_q[lane][7]}};
       assign sign[2*lane] = lane_i[lane][7];
@@ -379,7 +391,7 @@ module est
       acc_carry_q <= '0;
       drain_q <= '0;
     end else begin
-      drain_q <= {drain_q[1:0], requests_done};
+      drain_q <= {drain_q[2:0], requests_done};
       if (latch) begin
         acc_re_q <= '0;
         acc_im_q <= '0;
@@ -394,7 +406,7 @@ module est
     end
   end
 
-  assign latch = drain_q[2];
+  assign latch = drain_q[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -468,7 +480,7 @@ module est
       step_q <= '0;
     end else begin
       // the neighbours are in a cycle ahead of the sums
-      if (drain_q[1]) begin
+      if (drain_q[2]) begin
         sides_q <= (MW+1)'(minus_q) + (MW+1)'(plus_q);
         slope_q <= (MW+1)'(plus_q) - (MW+1)'(minus_q);
       end
