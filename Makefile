@@ -37,7 +37,8 @@ own-tests-bad:
 include flow/flow.mk
 include scripts/checks.mk
 
-CI_TARGETS = bench coverage mutants model-test own-tests own-tests-bad ci-flow flow-checks-bad check-floorplan-bad
+CI_TARGETS = bench coverage mutants model-test own-tests own-tests-bad ci-flow flow-checks-bad check-floorplan-bad \
+	pin-list-bad
 
 ci:
 	bash scripts/run_checks.sh $(CI_TARGETS)
@@ -45,11 +46,12 @@ ci:
 # whole build from a clean checkout, then sign-off and the own checks on the final layout
 # The base flow runs to detailed routing, the ECO stage repairs the routed database into the eco variant, and chip
 # adds the seal ring and fill to its GDS. Every check runs even after a failure, and the target fails if any does.
+# The pin list goes first, since sign-off compares the list that it writes with the committed one.
 FINAL_VARIANT = eco
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(FINAL_VARIANT)
 SIGNOFF_OUT = build/signoff/full
-FINAL_CHECKS = signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
-	pin-list check-floorplan
+FINAL_CHECKS = pin-list signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
+	check-floorplan views
 FINAL_ENV = FINAL_ODB=$(FINAL_RESULTS)/6_final.odb CTS_ODB=$(FINAL_RESULTS)/6_final.odb \
 	CLOCK_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics MACRO_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	IR_DIR=$(SIGNOFF_OUT)/ir DENSITY_PICTURES=runs NETLIST=$(FINAL_RESULTS)/6_final.v \
@@ -70,3 +72,5 @@ signoff-run:
 # gate-level simulations on the final netlist
 scan-shift bist-netlist xprop-netlist latency:
 	$(MAKE) --no-print-directory -f tests/Makefile $@
+
+include scripts/views.mk

@@ -36,9 +36,11 @@ expected message.
        technology LEF
      - 70% of the layer's DCCURRENTDENSITY at 1.25 times the current
    * - ``pin-list``
-     - ``6_final.odb`` and the specification's pin table
+     - ``6_final.odb``, the specification's pin table and the committed
+       ``doc/meilen_bd_pins.csv``
      - sides, ``smp_clk`` in the middle of the west group, ``clk`` in the
-       south side's east corner slot, 37 signal and 20 supply pads
+       south side's east corner slot, 37 signal and 20 supply pads, every
+       row as committed
 
 Clock tree
 ~~~~~~~~~~
@@ -106,27 +108,35 @@ from the sentence below it. A pad's side is the nearest die edge, and its
 order counts from the south on the west and east sides and from the west on
 the north and south sides. The list is written to ``PIN_LIST`` (default
 ``build/checks/meilen_bd_pins.csv``) with the generator named in its first
-line.
+line, and compared row by row with the committed ``doc/meilen_bd_pins.csv``.
+Any difference fails the check, and sign-off's ``rebuilt`` check compares the
+two files whole. ``make pin-list-update`` writes the committed list from a
+layout that passes the other tests.
 
 .. list-table::
    :header-rows: 1
 
    * - Column
      - Content
-   * - ``pad``
-     - pad instance
-   * - ``cell``
-     - pad cell
    * - ``side``
      - north, east, south or west
    * - ``order``
      - position along the side
-   * - ``x_um``, ``y_um``
-     - pad centre
+   * - ``pad``
+     - pad instance
+   * - ``cell``
+     - pad cell
    * - ``signal``
      - port, or supply net of a supply pad
    * - ``direction``
      - input, output, power or ground
+   * - ``drive_ma``
+     - output drive of the pad cell in mA, empty for other pads
+   * - ``supplies``
+     - core and pad supply pairs that the pad's own supply pins join
+   * - ``bond_x_um``, ``bond_y_um``
+     - centre of the bond pad
 
-The bad case swaps ``u_pad_clk`` with ``u_pad_iovss_south``, which takes the
-clock out of the corner slot.
+The bad cases swap ``u_pad_clk`` with ``u_pad_iovss_south``, which takes the
+clock out of the corner slot, and compare the layout with a list whose
+``spi_miso`` drive reads 16 mA (``tests/cases/pin_list_miso_drive.csv``).

@@ -5,7 +5,8 @@ FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
-.PHONY: clock-tree clock-tree-bad macro-pins macro-pins-bad current-density current-density-bad pin-list pin-list-bad
+.PHONY: clock-tree clock-tree-bad macro-pins macro-pins-bad current-density current-density-bad pin-list pin-list-bad \
+	pin-list-update
 
 # clock tree at every corner
 # The SRAM views have no fast corner at -40 C, so the -55 C views stand in for it.
@@ -61,12 +62,19 @@ current-density-bad:
 	cat $(CHECK_WORK)/current_density_bad.log
 	grep -q "^FAIL: VDD via stack on Via1 carries" $(CHECK_WORK)/current_density_bad.log
 
-# pin list against the specification's pin table
+# pin list against the specification's pin table and the committed list
 PIN_LIST ?= $(CHECK_WORK)/meilen_bd_pins.csv
+PIN_LIST_COMMITTED = doc/meilen_bd_pins.csv
 PINS_ENV = PINS_SPEC=doc/specification.rst
 
 pin-list:
+	$(PINS_ENV) PINS_ODB=$(FINAL_ODB) PINS_OUT=$(PIN_LIST) PINS_COMMITTED=$(PIN_LIST_COMMITTED) \
+		$(CHECK_OPENROAD) scripts/check_pin_list.tcl
+
+# The committed list is written only from a layout that passes the other tests of the check.
+pin-list-update:
 	$(PINS_ENV) PINS_ODB=$(FINAL_ODB) PINS_OUT=$(PIN_LIST) $(CHECK_OPENROAD) scripts/check_pin_list.tcl
+	cp $(PIN_LIST) $(PIN_LIST_COMMITTED)
 
 pin-list-bad:
 	mkdir -p $(CHECK_WORK)
@@ -74,3 +82,7 @@ pin-list-bad:
 		$(CHECK_OPENROAD) scripts/check_pin_list.tcl > $(CHECK_WORK)/pin_list_bad.log 2>&1
 	grep -v "INFO ODB" $(CHECK_WORK)/pin_list_bad.log
 	grep -q "^FAIL: clk is not the east end pad of the south side" $(CHECK_WORK)/pin_list_bad.log
+	! $(PINS_ENV) PINS_ODB=$(PLACED_ODB) PINS_OUT=$(CHECK_WORK)/pin_list_changed.csv PINS_COMMITTED=tests/cases/pin_list_miso_drive.csv \
+		$(CHECK_OPENROAD) scripts/check_pin_list.tcl > $(CHECK_WORK)/pin_list_changed.log 2>&1
+	grep -v "INFO ODB" $(CHECK_WORK)/pin_list_changed.log
+	grep -q "^FAIL: u_pad_spi_miso differs from the committed list" $(CHECK_WORK)/pin_list_changed.log

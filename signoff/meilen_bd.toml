@@ -14,6 +14,11 @@ synth = "$synthesis/1_2_yosys.v"
 odb = "$results/$odb"
 gds = "$results/meilen_bd_chip.gds"
 
+# the pin list that make pin-list writes from the final layout
+[[rebuilt]]
+committed = "doc/meilen_bd_pins.csv"
+built = "build/checks/meilen_bd_pins.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
