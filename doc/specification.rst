@@ -126,7 +126,11 @@ Estimation
 
 The estimator takes one peak from the queue at most every 16 core cycles.
 For a peak at index n it reads M[n-1] and M[n+1] from the correlation history
-and the window's raw 8-bit samples n - 2k from the sample history.
+and the window's raw 8-bit samples n - 2k from the sample history. A window
+word reaches the lane masks three cycles after its read is granted: the
+macro, the capture register at the macro's pins and a register at the
+estimator, which gives the long wires from the sample-history channel a cycle
+of their own.
 
 Timing. With y\ :sub:`m` = M[n-1], y\ :sub:`0` = M[n] and y\ :sub:`p` =
 M[n+1], let d = 2 y\ :sub:`0` - y\ :sub:`m` - y\ :sub:`p`. If d is 0 or less,
@@ -404,6 +408,12 @@ leave 0.77 ns of the 6.5 ns budget. With the divided clock the receiver's
 next rising edge leaves about 8 ns, from which the 0 ns hold is met by delay
 on the data.
 
+The divider register takes its clock from a node of the core clock's trunk,
+not from a tap, so that the divided clock reaches the report registers near
+the core registers that launch their data, and their hold is left to the
+normal repair. The divider is part of the report clock's tree, and its early
+clock is not counted in the core clock's insertion delay and skew.
+
 .. list-table::
    :header-rows: 1
 
@@ -474,11 +484,18 @@ That is 37 signal pads and 20 supply pads, six core pads for each rail.
 Size
 ~~~~
 
-The plan's estimate was about 5,000 scan flip-flops and 27,000 other cells,
-0.59 to 0.64 mm\ :sup:`2` after the tree and repair. The first synthesis with
-scan flip-flops gave more (the runs records Outline from the first synthesis
-and Correlator span). At SPAN = 48 the placed design has 48,358 standard cells
-of 0.695 mm\ :sup:`2`, 4,947 of them scan flip-flops. The tree and hold
+The plan estimated about 32,000 instances, about 5,000 scan flip-flops and
+27,000 other cells of 10 to 12 um\ :sup:`2`, or 0.59 to 0.64 mm\ :sup:`2` after
+the tree and repair. The design has about 48,400 standard cells after
+placement at SPAN = 48 instead, because 27,000 cells leave too little for the
+datapath. The estimator alone has about 12,000 cells and the correlator's
+carry-save trees about 13,000, and repair at placement adds about 4,000. Every
+span from 48 to 80 lies above the plan, and 48 comes nearest and keeps the
+count under the ceiling of 64,000 (the run records Outline from the first
+synthesis and Correlator span).
+
+At SPAN = 48 the placed design has 48,358 standard cells of
+0.695 mm\ :sup:`2`, 4,947 of them scan flip-flops. The tree and hold
 repair are taken to add 8%, which gives 0.751 mm\ :sup:`2`. The seven macros
 take 0.608 mm\ :sup:`2` (five of 784.48 x 118.78 um and two of
 596.48 x 118.78 um). At 53% utilization the core is 2.56 mm\ :sup:`2`, and at
