@@ -346,3 +346,34 @@ for {set round 1} {$round <= 4} {incr round} {
 puts [format "report clock: divider on %s with %d delay buffers, %d report registers at a mean of %.3f ns (%.3f before),\
   target %.3f ns" [$node_net getName] $padding [llength $report_sinks] [mean [clock_arrivals $report_sinks]] \
   $report_before $report_target]
+
+# In scan shift the divider is a port register like every flop, and sign-off holds port registers within 1.2 ns of
+# their mean there. Delay buffers ahead of it keep it within 0.9 ns of the core registers' mean.
+set lead_limit 0.9
+set lead_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+  set divider_arrival [get_property [get_pins $divider_pin] arrival_max_rise]
+  set count [expr {int(ceil(([mean $all_arrivals] - $lead_limit - $divider_arrival) / $step))}]
+  if {$count < 1} {
+    break
+  }
+  set input [$divider_clock getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set name report_divider_delay_lead_${round}_$index
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $divider_x $divider_y
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  $divider_clock disconnect
+  $divider_clock connect $input
+  incr lead_buffers $count
+  estimate_parasitics -placement
+  set step [expr {max(0.03, ([get_property [get_pins $divider_pin] arrival_max_rise] - $divider_arrival) / $count)}]
+}
+puts [format "report clock: divider at %.3f ns after %d lead buffers, report registers at a mean of %.3f ns" \
+  [get_property [get_pins $divider_pin] arrival_max_rise] $lead_buffers [mean [clock_arrivals $report_sinks]]]

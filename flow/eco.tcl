@@ -175,6 +175,69 @@ proc instance_state {} {
 }
 set before [instance_state]
 
+# report divider lead
+# In scan shift the divider register is a port register like every flop, and sign-off holds port registers within
+# 1.2 ns of their mean there. The divider, clocked early from the trunk for the report registers, is kept within
+# 0.9 ns of the core registers' mean at the slow corner by delay buffers ahead of its clock pin.
+proc divider_lead {} {
+  set block [ord::get_db_block]
+  set divider ""
+  foreach inst [$block getInsts] {
+    if {[string match */u_rpt_div_buf/u_cell [$inst getName]]} {
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set divider [$iterm getInst]
+        }
+      }
+    }
+  }
+  if {$divider eq ""} {
+    error "eco: the report divider register was not found"
+  }
+  set divider_pin "[$divider getName]/CLK"
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {$name ne [get_full_name [get_pins $divider_pin]] && ![string match */A_BIST_CLK $name]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  return [list $divider $divider_pin [expr {$mean - [get_property [get_pins $divider_pin] arrival_max_rise]}]]
+}
+
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+set lead_limit 0.9
+set lead_buffers 0
+lassign [divider_lead] divider divider_pin lead
+puts [format "eco before    report divider %.3f ns ahead of the core registers' mean" $lead]
+set step 0.1
+for {set round 1} {$round <= 3 && $lead > $lead_limit} {incr round} {
+  set count [expr {int(ceil(($lead - $lead_limit) / $step))}]
+  set clock_pin [$divider findITerm CLK]
+  set input [$clock_pin getNet]
+  lassign [$divider getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name report_divider_delay_eco_${round}_$index
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  $clock_pin disconnect
+  $clock_pin connect $input
+  set before_lead $lead
+  lassign [divider_lead] divider divider_pin lead
+  set step [expr {max(0.03, ($before_lead - $lead) / $count)}]
+  incr lead_buffers $count
+}
+puts [format "eco           report divider %.3f ns ahead after %d delay buffers" $lead $lead_buffers]
+
 # max capacitance and slew
 # The parasitics are sign-off's, so the margins only allow for nets that get longer when they are routed again.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
