@@ -175,10 +175,57 @@ proc instance_state {} {
 }
 set before [instance_state]
 
+# max capacitance and slew
+# The parasitics are sign-off's, so the margins only allow for nets that get longer when they are routed again.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# A routed net that is longer than the resizer's own estimate stays over the limit, so its driver is swapped for the
+# smallest drive of the same cell whose limit covers the load with the same margin. The kit's limits grow with the
+# drive.
+set cap_margin 1.1
+dict for {pin ratio} [capacitance_violators] {
+  set inst [get_cells -of_objects [get_pins $pin]]
+  set cell [get_property $inst ref_name]
+  if {![regexp {^(.+)_(\d+)$} $cell -> family drive]} {
+    puts "eco: $pin ($cell) has no stronger drive"
+    continue
+  }
+  set choice {}
+  foreach candidate [get_lib_cells -quiet */${family}_*] {
+    if {[regexp "^${family}_(\\d+)\$" [get_name $candidate] -> size] && ![get_property $candidate dont_use]
+        && $size >= $drive * $ratio * $cap_margin && ($choice eq "" || $size < [lindex $choice 1])} {
+      set choice [list [get_name $candidate] $size]
+    }
+  }
+  if {$choice eq ""} {
+    puts "eco: $pin ($cell) has no drive for [format %.2f $ratio] times its limit"
+    continue
+  }
+  replace_cell $inst [lindex $choice 0]
+  puts [format "eco: %s at %.2f times its limit, %s to %s" $pin $ratio $cell [lindex $choice 0]]
+}
+
+# setup and hold
+# Sizing goes first, so that the buffering after it works on what sizing cannot mend and strings no new repeaters on
+# the paths that the flow's repair had buffered. Removing the flow's rebuffer strings with remove_buffers took the
+# session past 47 GB and was dropped.
+functional 1
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+functional 0
+repair_timing -hold -hold_margin $hold_margin -verbose
+step_time repair
+report_eco repaired
+functional 1
+set repaired [endpoint_slacks $watched]
+functional 0
+
 # report divider lead
 # In scan shift the divider register is a port register like every flop, and sign-off holds port registers within
 # 1.2 ns of their mean there. The divider, clocked early from the trunk for the report registers, is kept within
-# 0.9 ns of the core registers' mean at the slow corner by delay buffers ahead of its clock pin.
+# 0.9 ns of the core registers' mean at the slow corner by delay buffers ahead of its clock pin. The buffers go in after
+# the repairs, since the resizer stopped with EST-0104 on nets made outside it. Moving the divider later keeps it ahead
+# of the registers that launch into it, so its own hold only grows.
 proc divider_lead {} {
   set block [ord::get_db_block]
   set divider ""
@@ -237,51 +284,6 @@ for {set round 1} {$round <= 3 && $lead > $lead_limit} {incr round} {
   incr lead_buffers $count
 }
 puts [format "eco           report divider %.3f ns ahead after %d delay buffers" $lead $lead_buffers]
-
-# max capacitance and slew
-# The parasitics are sign-off's, so the margins only allow for nets that get longer when they are routed again.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-
-# A routed net that is longer than the resizer's own estimate stays over the limit, so its driver is swapped for the
-# smallest drive of the same cell whose limit covers the load with the same margin. The kit's limits grow with the
-# drive.
-set cap_margin 1.1
-dict for {pin ratio} [capacitance_violators] {
-  set inst [get_cells -of_objects [get_pins $pin]]
-  set cell [get_property $inst ref_name]
-  if {![regexp {^(.+)_(\d+)$} $cell -> family drive]} {
-    puts "eco: $pin ($cell) has no stronger drive"
-    continue
-  }
-  set choice {}
-  foreach candidate [get_lib_cells -quiet */${family}_*] {
-    if {[regexp "^${family}_(\\d+)\$" [get_name $candidate] -> size] && ![get_property $candidate dont_use]
-        && $size >= $drive * $ratio * $cap_margin && ($choice eq "" || $size < [lindex $choice 1])} {
-      set choice [list [get_name $candidate] $size]
-    }
-  }
-  if {$choice eq ""} {
-    puts "eco: $pin ($cell) has no drive for [format %.2f $ratio] times its limit"
-    continue
-  }
-  replace_cell $inst [lindex $choice 0]
-  puts [format "eco: %s at %.2f times its limit, %s to %s" $pin $ratio $cell [lindex $choice 0]]
-}
-
-# setup and hold
-# Sizing goes first, so that the buffering after it works on what sizing cannot mend and strings no new repeaters on
-# the paths that the flow's repair had buffered. Removing the flow's rebuffer strings with remove_buffers took the
-# session past 47 GB and was dropped.
-functional 1
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
-functional 0
-repair_timing -hold -hold_margin $hold_margin -verbose
-step_time repair
-report_eco repaired
-functional 1
-set repaired [endpoint_slacks $watched]
-functional 0
 
 # legalize new and resized cells
 # Cells further than 10 um from them are held in place. With all other cells held, a resized register moved 68 um to
