@@ -160,9 +160,7 @@ foreach clock [all_clocks] {
       }
       foreach iterm [[$input getNet] getITerms] {
         if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-          set divider [plain [[$iterm getInst] getName]]/CLK
-          lappend dividers $divider
-          puts [format "figure divider_%s %.3f %s" [get_name $clock] [arrival [get_pins $divider]] $divider]
+          lappend dividers [plain [[$iterm getInst] getName]]/CLK [get_name $clock]
         }
       }
     }
@@ -176,10 +174,15 @@ set sinks [dict create]
 # The timer also lists registers of other clocks under core_clk, so each pin's own clocks are asked.
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set name [get_full_name $pin]
-  if {[string match */A_BIST_CLK $name] || $name in $dividers || "core_clk" ni [get_full_name [get_property $pin clocks]]} {
+  if {[string match */A_BIST_CLK $name] || [dict exists $dividers $name]
+      || "core_clk" ni [get_full_name [get_property $pin clocks]]} {
     continue
   }
   dict set sinks $name [arrival $pin]
+}
+# The timer's graph exists once the registers have been asked for, and not before.
+dict for {divider clock} $dividers {
+  puts [format "figure divider_%s %.3f %s" $clock [arrival [get_pins $divider]] $divider]
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *lgcp* [[$inst getMaster] getName]]} {
