@@ -255,7 +255,11 @@ Mutants and coverage
 
 The mutant results come from ``signoff run signoff/meilen_bd.toml -j 4
 --only mutants``, with the ``--seed`` option named in the first column, and
-the coverage from ``--only coverage``. Both include the ``long`` run.
+the coverage from ``--only coverage``. Both include the ``long`` run. The
+default draw, ``--seed 1`` and the coverage were run again on commit
+``bd8c1c6``, after the estimator's read register, with the same results
+(coverage 99.3% of lines and 98.8% of branches). The ``--seed 2`` and
+``--seed 3`` draws were run on commit ``1b0af44``, before it.
 
 .. list-table::
    :header-rows: 1

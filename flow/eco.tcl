@@ -177,7 +177,11 @@ set before [instance_state]
 
 # max capacitance and slew
 # The parasitics are sign-off's, so the margins only allow for nets that get longer when they are routed again.
+# Sign-off judges slew on nets that a mode holds constant too, so test_mode, whose fanout buffer drove 1.3 mm of wire
+# at 3.17 ns of slew in run 9, is set free for this repair.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports test_mode]
 
 # A routed net that is longer than the resizer's own estimate stays over the limit, so its driver is swapped for the
 # smallest drive of the same cell whose limit covers the load with the same margin. The kit's limits grow with the
@@ -284,6 +288,42 @@ for {set round 1} {$round <= 3 && $lead > $lead_limit} {incr round} {
   incr lead_buffers $count
 }
 puts [format "eco           report divider %.3f ns ahead after %d delay buffers" $lead $lead_buffers]
+
+# synchronizer inputs in scan shift
+# In scan shift every domain shifts on clk, and the sign-off mode checks hold into the first stage of each two-flop
+# synchronizer, which the func constraints leave out, so no repair here sees it. Run 9 missed it by 0.10 ns at the
+# fast corner on the overrun toggle. Each first stage fed straight from a register gets one delay cell, which the
+# crossing's bound of one core period takes easily.
+set sync_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set sync_cells 0
+foreach inst [$block getInsts] {
+  if {![string match */stage1_q* [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  set sink [$inst findITerm D]
+  set input [$sink getNet]
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+    continue
+  }
+  set name sync_hold_$sync_cells
+  set delay [odb::dbInst_create $block $sync_master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  [$delay findITerm A] connect $input
+  $sink disconnect
+  $sink connect $output
+  [$delay findITerm X] connect $output
+  lassign [$inst getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  incr sync_cells
+}
+puts "eco: $sync_cells delay cells at synchronizer inputs"
 
 # legalize new and resized cells
 # Cells further than 10 um from them are held in place. With all other cells held, a resized register moved 68 um to
