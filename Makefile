@@ -65,9 +65,12 @@ signoff:
 	$(MAKE) --no-print-directory chip FLOW_VARIANT=$(FINAL_VARIANT)
 	$(FINAL_ENV) bash scripts/run_checks.sh $(FINAL_CHECKS)
 
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, for the run whose figures are committed.
+SIGNOFF_RECORD ?=
+
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D results=$(FINAL_RESULTS) \
-		-D synthesis=$(FLOW_RESULTS) --out $(SIGNOFF_OUT)
+		-D synthesis=$(FLOW_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
 
 # gate-level simulations on the final netlist
 scan-shift bist-netlist xprop-netlist latency:
