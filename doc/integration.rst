@@ -243,10 +243,11 @@ Every input, clocks included, is timed with a transition of 1.0 ns at its pin.
 
 Skew between a forwarded clock and its data on the board is part of the port
 delays below, not of the clock. Inside the die, the core clock tree was built
-for an insertion delay of 3.5 ns and a skew of 0.6 ns. After routing, the
-flow's extraction at the slow corner gave 3.31 ns and 0.49 ns. The mean
-arrival of the core clock at its registers was 3.02 ns (slow), 1.90 ns
-(typical) and 1.30 ns (fast) in sign-off run 4.
+for an insertion delay of 3.5 ns and a skew of 0.6 ns. On the final layout
+of run 10, with sign-off's parasitics, the insertion delay from the ``clk``
+pin is 3.282 ns and the skew 0.454 ns at the slow corner. Sign-off's mean
+arrival of the core clock at its registers is 2.99 ns (slow), 1.88 ns
+(typical) and 1.29 ns (fast).
 
 Reset
 -----
@@ -387,8 +388,7 @@ the 8.0 ns that the timing guarantees. In scan shift the ``rpt_clk`` pin
 carries ``clk``, and the sample and SPI clock pins are not used, since the
 test clock muxes select ``clk``.
 
-In sign-off run 7 every port path met its timing in func and mbist. In scan
-shift ``smp_i[2]`` missed hold (see section Scan).
+In sign-off run 10 every port path met its timing in every mode and corner, with a port skew of 0.81 ns in scan shift against 1.2 ns.
 
 Power and supply grid
 ---------------------
@@ -405,38 +405,28 @@ workload's power, which is 1.6% at the workload's own power. The current in
 every strap, via stack and pad connection must stay under 70% of the DC limit
 of the technology LEF at 1.25 times the same power.
 
-The table holds the figures recorded up to sign-off run 7 and is to be
-refreshed from the passing run. Where run 7's own figure was not recorded, the
-run named in the last column gave it.
+The figures come from sign-off run 10 and the current density check on its
+currents.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 7)
+   * - Figure
      - Bar
      - Value
      - Margin
-     - Run
    * - Power at the workload, typical
      -
-     - 87.1 mW
+     - 87.8 mW
      -
-     - 6
    * - Static IR drop, worst rail, at the workload's power
      - 1.6%
-     - 0.73%
-     - 0.87 points
-     - 6 (run 7 passed)
-   * - Static IR drop at 1.25 times that power
-     - 2%
-     - 0.91%
-     - 1.09 points
-     - derived from run 6
-   * - Current density at 1.25 times, worst strap and via stack
+     - 0.74% (8.9 mV)
+     - 0.86 points
+   * - Current density at 1.25 times, worst item
      - 70% of the DC limit
-     - under the bar
-     - not recorded
-     - 7
+     - 81.5% of the bar (VSS Metal1 rail)
+     - 18.5% of the bar
 
 The maps of drop and of current against its bar are
 ``runs/meilen_bd_ir_VDD.png``, ``runs/meilen_bd_ir_VSS.png``,
@@ -521,13 +511,8 @@ Shift and capture are both timed on the 40 ns scan clock. No ATPG has been run
 and no capture pattern exists, so only shift is part of the test procedure
 below.
 
-The chain figures below were recorded by the gate-level scan shift test on
-the netlist of a routed layout made before ``spi_miso`` moved to the rising
-edge, with 4,947 scan flip-flops and 10 lockup latches. They will be
-refreshed from the final layout. On that netlist chain 7 begins with the
-falling-edge flip-flop that drove ``spi_miso``, so it shifts in one cycle
-fewer than it has flip-flops. Every later layout has rising-edge flip-flops
-only.
+The chain figures below come from the gate-level scan shift test on the
+final netlist of run 10, with 5,091 scan flip-flops and 10 lockup latches.
 
 .. list-table::
    :header-rows: 1
@@ -541,57 +526,55 @@ only.
    * - 0
      - ``smp_i[0]``
      - ``rpt_data[0]``
-     - 616
+     - 634
      - 1
-     - 616
+     - 634
    * - 1
      - ``smp_i[1]``
      - ``rpt_data[1]``
-     - 620
+     - 636
      - 1
-     - 620
+     - 636
    * - 2
      - ``smp_i[2]``
      - ``rpt_data[2]``
-     - 616
-     - 1
-     - 616
+     - 635
+     - 2
+     - 635
    * - 3
      - ``smp_i[3]``
      - ``rpt_data[3]``
-     - 619
+     - 635
      - 1
-     - 619
+     - 635
    * - 4
      - ``smp_i[4]``
      - ``rpt_data[4]``
-     - 624
-     - 2
-     - 624
+     - 641
+     - 1
+     - 641
    * - 5
      - ``smp_i[5]``
      - ``rpt_data[5]``
-     - 616
+     - 635
      - 1
-     - 616
+     - 635
    * - 6
      - ``smp_i[6]``
      - ``rpt_data[6]``
-     - 618
+     - 638
      - 1
-     - 618
+     - 638
    * - 7
      - ``smp_i[7]``
      - ``rpt_data[7]``
-     - 618
+     - 637
      - 2
-     - 617
+     - 637
 
 The tester's inputs are timed against the ``clk`` pin with no minimum delay,
 while the tree clocks the registers 1.3 to 3 ns later. Delay cells behind the
-tester input pads cover that hold. Sign-off run 7 still missed scan shift hold
-by 0.133 ns on ``smp_i[2]`` at the fast corner. An input that changes 5 ns
-after the rising edge, as in the gate-level test, is clear of that miss.
+tester input pads cover that hold. Sign-off run 10 met scan shift hold at every corner, with 0.019 ns at the fast corner. The gate-level shift test fails on chain 7, as listed in the open items.
 
 Memory BIST
 -----------
@@ -711,9 +694,13 @@ Writing 0x880004 clears ``bist_done`` and takes ``irq`` low.
 Open items
 ----------
 
-This section will list what is still open when the die is released. At the
-last sign-off run the open items were setup at the slow corner in func and
-mbist (0.125 ns short on 26 endpoints), scan shift hold (0.133 ns short on
-``smp_i[2]``), the own clock-tree check on the final layout, a clock-path slew
-limit in the constraints, a complete ``make signoff`` from a clean checkout,
-and a mutant draw other than the default that catches 25 of 30.
+Sign-off run 10 passed every check of the sign-off command. Still open:
+
+- The gate-level scan shift test on the final netlist fails on chain 7, whose
+  first bit comes out one cycle early. The cause is not confirmed, and
+  shifting through chain 7 on a tester is not covered until it passes.
+- The report registers carry 99 hold delay cells from a repair that reads
+  two corners at once, where 40 sufficed before.
+- The run that gave these figures rebuilt its ECO stage after two fixes,
+  from the routed database of a clean ``make signoff`` (see the closure
+  record).

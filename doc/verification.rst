@@ -530,7 +530,8 @@ then follows its input bit for bit. ``rpt_valid`` must be low in every cycle.
 The specification gives no rule for ``spi_miso`` and ``irq`` in scan shift, so
 the run only prints the cycle from which they are known (449 on this netlist).
 
-Results on the netlist of the routed layout with 4,947 scan flip-flops:
+Results on the final netlists of runs 9 and 10 (:doc:`../runs/closure_by_class`), with
+5,091 scan flip-flops, every one on a chain:
 
 .. list-table::
    :header-rows: 1
@@ -541,48 +542,57 @@ Results on the netlist of the routed layout with 4,947 scan flip-flops:
      - Shift cycles
      - Result
    * - 0
-     - 616
+     - 634
      - 1
-     - 616
+     - 634
      - pass
    * - 1
-     - 620
+     - 636
      - 1
-     - 620
+     - 636
      - pass
    * - 2
-     - 616
-     - 1
-     - 616
+     - 635
+     - 2
+     - 635
      - pass
    * - 3
-     - 619
+     - 635
      - 1
-     - 619
+     - 635
      - pass
    * - 4
-     - 624
-     - 2
-     - 624
+     - 641
+     - 1
+     - 641
      - pass
    * - 5
-     - 616
+     - 635
      - 1
-     - 616
+     - 635
      - pass
    * - 6
-     - 618
+     - 638
      - 1
-     - 618
+     - 638
      - pass
    * - 7
-     - 618
+     - 637
      - 2
-     - 617
-     - pass
+     - 637
+     - fail, first bit out after 636 cycles
 
-Chain 7 of this netlist, laid out before ``spi_miso`` moved to the rising
-edge, begins with the falling-edge flip-flop that drove it. In
+Chain 7 gives its first bit one cycle early, and 341 of 709 bits are wrong.
+It is the chain of the report divider, whose clock now leaves the trunk
+through fewer buffers than the registers around it. The models have no
+delay, so a register whose clock passes fewer cells is clocked earlier in
+simulation time, and a bit can pass it and its neighbour in one edge. This
+cause is not confirmed. Sign-off's scan shift hold, which times that hop with
+the extracted delays, failed only at the overrun synchronizer in this run. The
+miss stays listed until the chain passes.
+
+The netlist of run 7 passed all eight chains (616 to 624 flip-flops).
+In
 ``scan-shift-bad`` the script writes a copy of the netlist in which the
 flip-flop after the middle of chain 3 takes the scan input of the one before
 it, and the testbench runs the copy against the lengths of the unbroken
@@ -598,8 +608,10 @@ writes ``CTRL.bist_start`` and waits for ``irq``. It then reads ``STATUS``,
 ``BIST_FAIL`` and ``IRQ_STATUS`` with the SPI host of the main testbench. It
 passes with ``STATUS`` 0x0002, ``BIST_FAIL`` 0, ``IRQ_STATUS`` 0x0004, ``irq``
 within 20,000 core cycles of the last SPI edge of the request and
-``rpt_valid`` low throughout. On this netlist ``irq`` rises 17,957 core cycles
-after the request and all seven macros pass. With the stuck bit of
+``rpt_valid`` low throughout. On the final netlists of runs 9 and 10 ``irq`` rises
+17,957 core cycles after the request and every macro passes: ``u_cand0``,
+``u_cand1``, ``u_chist_even``, ``u_chist_odd``, ``u_shist0``, ``u_shist1``
+and ``u_rfifo``. With the stuck bit of
 ``bist-netlist-bad``, ``STATUS`` reads 0x0006 and ``BIST_FAIL`` 0x0008, which
 flags ``u_chist_odd`` alone.
 

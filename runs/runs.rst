@@ -3,8 +3,9 @@ Runs
 
 Figures are for functional mode at the slow corner. Hold is read with ideal
 clocks before the clock tree, and after it as the worst of the slow and fast
-corners, with scan shift added for the sign-off runs. Area is standard cells after placement, with
-pads, SRAMs and fill left out.
+corners, with scan shift added for the sign-off runs. Area is standard cells
+after placement, with pads, SRAMs and fill left out, except where the row says
+routed. The figures of runs 5 to 9 are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,27 @@ pads, SRAMs and fill left out.
      - 0
      - 0
      - not read
+   * - :doc:`closure_by_class`, run 8 (clean checkout of ``db9d49c``)
+     - GDS with seal ring and fill
+     - -4.21 (after its ECO; -0.78 before it)
+     - -116.5
+     - -0.42 (func), -0.40 (scan_shift)
+     - 0
+     - 0
+     - not read
+   * - :doc:`closure_by_class`, run 9 (read register, ``1d40f39`` to ``5d12b61``)
+     - GDS with seal ring and fill
+     - +0.051
+     - 0
+     - +0.057 (func), -0.101 (scan_shift)
+     - 0
+     - 0
+     - 795,170 (54.75% routed)
+   * - :doc:`closure_by_class`, run 10 (ECO again on run 9's route, ``5a702bd``)
+     - GDS with seal ring and fill, SIGNOFF PASS
+     - +0.135
+     - 0
+     - +0.057 (func), +0.019 (scan_shift)
+     - 0
+     - 0
+     - 795,346 (54.76% routed)
