@@ -586,8 +586,9 @@ Chain 7 gives its first bit one cycle early, and 341 of 709 bits are wrong.
 It is the chain of the report divider, whose clock now leaves the trunk
 through fewer buffers than the registers around it. The models have no
 delay, so a register whose clock passes fewer cells is clocked earlier in
-simulation time, and a bit can pass it and its neighbour in one edge. This
-cause is not confirmed. Sign-off's scan shift hold, which times that hop with
+simulation time, and a bit can pass it and its neighbour in one edge. The
+divider is element 442 of the chain's 639, traced with a debug copy of the
+chain script. This cause is not confirmed. Sign-off's scan shift hold, which times that hop with
 the extracted delays, failed only at the overrun synchronizer in this run. The
 miss stays listed until the chain passes.
 
