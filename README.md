@@ -128,4 +128,7 @@ Open:
   passes; whether sign-off times those nets with their wires was not checked.
 - Five mutants of the `--seed 1` draw and one of `--seed 3` survive; the
   verification document gives the reason for each.
-- Release 1.0 has not been made (see runs/).
+
+Release 1.0 is commit `5a702bd` with the layout of run 10: `signoff run
+--release` on that build gave `SIGNOFF PASS meilen_bd: 30 passed`
+(runs/release_1_0.rst). The open items above go with it.
