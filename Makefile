@@ -33,6 +33,7 @@ own-tests-bad:
 	! $(MAKE) --no-print-directory -f tests/Makefile latency-bad
 	! $(MAKE) --no-print-directory -f tests/Makefile bist-fault-bad
 	! $(MAKE) --no-print-directory -f tests/Makefile xprop-bad
+	! $(MAKE) --no-print-directory -f tests/Makefile q-delay-models-bad
 
 include flow/flow.mk
 include scripts/checks.mk

@@ -15,7 +15,7 @@ PERIOD_NS := 7.272
 export TMPDIR := /tmp
 
 .PHONY: all model model-test bench latency latency-bad bist-fault bist-fault-bad xprop xprop-bad \
-        scan-shift scan-shift-bad bist-netlist bist-netlist-bad xprop-netlist xprop-netlist-bad
+        scan-shift scan-shift-bad q-delay-models-bad bist-netlist bist-netlist-bad xprop-netlist xprop-netlist-bad
 
 all: model-test bench latency bist-fault xprop
 
@@ -92,7 +92,13 @@ GATE := $(BUILD)/netlist
 GATE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
-GATE_ICARUS = cd $(ROOT) && iverilog -g2012 -DFUNCTIONAL $(ICARUS_CELLS) $(SRAMS)
+# The kit's cell models have no delay: a register clocked through fewer tree buffers than the next one in a
+# chain updates before that one samples. Each gate-level run compiles a copy with 0.1 ns of clock-to-Q in its
+# own folder (tests/netlist/q_delay_models.py); hold on the layout is judged by static timing.
+GATE_Q_MODEL = cd $(ROOT) && python3 tests/netlist/q_delay_models.py --model $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               --out $(1)/sg13g2_stdcell_q.v
+GATE_ICARUS = $(call GATE_Q_MODEL,$(1)) && cd $(ROOT) && iverilog -g2012 -DFUNCTIONAL \
+              $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(1)/sg13g2_stdcell_q.v $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(SRAMS)
 GATE_VVP = cd $(ROOT) && timeout 900 vvp -n
 NEED = test -s $(1) || { echo "missing $(1)"; exit 1; }
 TRACE_CHAINS = cd $(ROOT) && python3 tests/netlist/scan_chains.py --netlist $(NETLIST) --log $(SCAN_LOG) \
@@ -104,7 +110,7 @@ scan-shift:
 	rm -rf $(GATE)/scan && mkdir -p $(GATE)/scan
 	$(TRACE_CHAINS) --lengths $(GATE)/scan/chains.hex | tee $(GATE)/scan/chains.log
 	grep -q 'SCAN CHAINS PASS' $(GATE)/scan/chains.log
-	$(GATE_ICARUS) -o $(GATE)/scan/scan.vvp $(NETLIST) tests/netlist/scan_shift_tb.sv > $(GATE)/scan/build.log 2>&1
+	$(call GATE_ICARUS,$(GATE)/scan) -o $(GATE)/scan/scan.vvp $(NETLIST) tests/netlist/scan_shift_tb.sv > $(GATE)/scan/build.log 2>&1
 	$(GATE_VVP) $(GATE)/scan/scan.vvp +chains=$(GATE)/scan/chains.hex | tee $(GATE)/scan/run.log
 	grep -q 'SCAN SHIFT PASS' $(GATE)/scan/run.log
 
@@ -115,16 +121,22 @@ scan-shift-bad:
 	$(TRACE_CHAINS) --lengths $(GATE)/scan_bad/chains.hex --broken-copy $(GATE)/scan_bad/broken.v \
 	  | tee $(GATE)/scan_bad/chains.log
 	grep -q 'SCAN CHAINS PASS' $(GATE)/scan_bad/chains.log
-	$(GATE_ICARUS) -o $(GATE)/scan_bad/scan.vvp $(GATE)/scan_bad/broken.v tests/netlist/scan_shift_tb.sv \
+	$(call GATE_ICARUS,$(GATE)/scan_bad) -o $(GATE)/scan_bad/scan.vvp $(GATE)/scan_bad/broken.v tests/netlist/scan_shift_tb.sv \
 	  > $(GATE)/scan_bad/build.log 2>&1
 	$(GATE_VVP) $(GATE)/scan_bad/scan.vvp +chains=$(GATE)/scan_bad/chains.hex | tee $(GATE)/scan_bad/run.log
 	grep -q 'SCAN SHIFT PASS' $(GATE)/scan_bad/run.log
+
+# the model copy must fail on a register model without the kit's output primitive
+q-delay-models-bad:
+	rm -rf $(GATE)/q_delay_bad && mkdir -p $(GATE)/q_delay_bad
+	cd $(ROOT) && python3 tests/netlist/q_delay_models.py --model tests/cases/q_delay_bad_model.v \
+	  --out $(GATE)/q_delay_bad/cells.v
 
 # memory BIST through the SPI port, with the kit's macro models
 bist-netlist:
 	$(call NEED,$(NETLIST))
 	rm -rf $(GATE)/bist && mkdir -p $(GATE)/bist
-	$(GATE_ICARUS) -o $(GATE)/bist/bist.vvp $(NETLIST) tb/spi_host.sv tests/netlist/bist_netlist_tb.sv \
+	$(call GATE_ICARUS,$(GATE)/bist) -o $(GATE)/bist/bist.vvp $(NETLIST) tb/spi_host.sv tests/netlist/bist_netlist_tb.sv \
 	  > $(GATE)/bist/build.log 2>&1
 	$(GATE_VVP) $(GATE)/bist/bist.vvp | tee $(GATE)/bist/run.log
 	grep -q 'BIST NETLIST PASS' $(GATE)/bist/run.log
@@ -135,7 +147,7 @@ BIST_STUCK := 3
 bist-netlist-bad:
 	$(call NEED,$(NETLIST))
 	rm -rf $(GATE)/bist_bad && mkdir -p $(GATE)/bist_bad
-	$(GATE_ICARUS) -o $(GATE)/bist_bad/bist.vvp $(NETLIST) tb/spi_host.sv tests/netlist/bist_netlist_tb.sv \
+	$(call GATE_ICARUS,$(GATE)/bist_bad) -o $(GATE)/bist_bad/bist.vvp $(NETLIST) tb/spi_host.sv tests/netlist/bist_netlist_tb.sv \
 	  > $(GATE)/bist_bad/build.log 2>&1
 	$(GATE_VVP) $(GATE)/bist_bad/bist.vvp +stuck=$(BIST_STUCK) | tee $(GATE)/bist_bad/run.log
 	grep -q 'BIST NETLIST PASS' $(GATE)/bist_bad/run.log
@@ -144,7 +156,7 @@ bist-netlist-bad:
 xprop-netlist:
 	$(call NEED,$(NETLIST))
 	rm -rf $(GATE)/xprop && mkdir -p $(GATE)/xprop
-	$(GATE_ICARUS) -DXPROP_SETTING='"tests/cases/xprop_reset.hex"' -o $(GATE)/xprop/xprop.vvp $(NETLIST) \
+	$(call GATE_ICARUS,$(GATE)/xprop) -DXPROP_SETTING='"tests/cases/xprop_reset.hex"' -o $(GATE)/xprop/xprop.vvp $(NETLIST) \
 	  tests/xprop/xprop_tb.v > $(GATE)/xprop/build.log 2>&1
 	$(GATE_VVP) $(GATE)/xprop/xprop.vvp | tee $(GATE)/xprop/run.log
 	grep -q 'XPROP PASS' $(GATE)/xprop/run.log
@@ -152,7 +164,7 @@ xprop-netlist:
 xprop-netlist-bad:
 	$(call NEED,$(NETLIST))
 	rm -rf $(GATE)/xprop_bad && mkdir -p $(GATE)/xprop_bad
-	$(GATE_ICARUS) -DXPROP_SETTING='"tests/cases/xprop_no_reset.hex"' -o $(GATE)/xprop_bad/xprop.vvp $(NETLIST) \
+	$(call GATE_ICARUS,$(GATE)/xprop_bad) -DXPROP_SETTING='"tests/cases/xprop_no_reset.hex"' -o $(GATE)/xprop_bad/xprop.vvp $(NETLIST) \
 	  tests/xprop/xprop_tb.v > $(GATE)/xprop_bad/build.log 2>&1
 	$(GATE_VVP) $(GATE)/xprop_bad/xprop.vvp | tee $(GATE)/xprop_bad/run.log
 	grep -q 'XPROP PASS' $(GATE)/xprop_bad/run.log
