@@ -478,9 +478,17 @@ Gate-level simulations
 ----------------------
 
 Three own tests run on the final netlist of the layout in Icarus Verilog,
-with the kit's cell, pad and SRAM models. The models carry no delays and no
-SDF is read, so these runs check connectivity and function and say nothing
-about timing. Each target takes the netlist from ``NETLIST``, which defaults
+with the kit's pad and SRAM models and a copy of its cell models. The kit's
+cell models carry no delays. In such a run every clock buffer still costs one
+simulation step, so a register whose clock passes fewer buffers than the next
+register on a scan chain updates before that register samples, and a bit
+passes both in one edge. ``tests/netlist/q_delay_models.py`` therefore writes
+a copy of the cell models into each run's folder with 0.1 ns on the outputs of
+every flip-flop and latch, and fails if a register model lacks the output
+primitive that it delays (``q-delay-models-bad``). The clock tree stays at
+zero delay, so all registers sample at the same time. No SDF is read, so these
+runs check connectivity and function and say nothing about timing, which
+sign-off's static analysis covers. Each target takes the netlist from ``NETLIST``, which defaults
 to ``build/flow/results/ihp-sg13g2/meilen_bd/base/6_final.v``, and fails if the
 file is missing. The scan shift test also reads the clock tree log of the same
 layout (``SCAN_LOG``, by default ``4_1_cts.log`` in its logs folder) and fails
@@ -582,19 +590,18 @@ Results on the final netlists of runs 9 and 10 (:doc:`../runs/closure_by_class`)
      - 637
      - fail, first bit out after 636 cycles
 
-Chain 7 gives its first bit one cycle early, and 341 of 709 bits are wrong.
-It is the chain of the report divider, whose clock now leaves the trunk
-through fewer buffers than the registers around it. The models have no
-delay, so a register whose clock passes fewer cells is clocked earlier in
-simulation time, and a bit can pass it and its neighbour in one edge. The
-divider is element 442 of the chain's 639, traced with a debug copy of the
-chain script. This cause is not confirmed. Sign-off's scan shift hold, which times that hop with
-the extracted delays, failed only at the overrun synchronizer in this run. The
-miss stays listed until the chain passes.
+With the kit's zero-delay models, chain 7 of runs 9 and 10 gave its first bit
+one cycle early, with 341 of 709 bits wrong. It is the chain of the report
+divider ``u_core/u_clk_rst/div_q``, whose clock passes 17 buffers after the
+``clk`` pad, while the register after it on the chain
+(``u_core/u_rpt_tx/next_data_q[7]``) is clocked through 24. In zero delay the
+divider's output therefore changed before its successor sampled it. With the
+delayed register outputs the same netlist of run 10 passes all eight chains,
+and ``scan-shift-bad`` still fails on chain 3. Sign-off's scan shift hold,
+which times that hop with the extracted delays, met at every corner in run 10.
 
-The netlist of run 7 passed all eight chains (616 to 624 flip-flops).
-In
-``scan-shift-bad`` the script writes a copy of the netlist in which the
+The netlist of run 7 passed all eight chains (616 to 624 flip-flops) with
+the zero-delay models. In ``scan-shift-bad`` the script writes a copy of the netlist in which the
 flip-flop after the middle of chain 3 takes the scan input of the one before
 it, and the testbench runs the copy against the lengths of the unbroken
 netlist. Chain 3 then gives its first bit one cycle early and 347 of 693 bits
