@@ -83,7 +83,8 @@ takes its period from ``+period_ns``.
      - Cases ``alpha0`` and ``alpha12`` at GAP 63 and GUARD 255. Case
        ``alpha19``, which sets the lower threshold bits with E near
        2\ :sup:`12`. Case ``faint``: noise of about one LSB after rounding at
-       alpha 0, so that M stays below 200
+       alpha 0, so that M stays below 200. Case ``loud``: noise alone at
+       alpha 18, GAP 1 and GUARD 0, with 48E above 2\ :sup:`18`
      - Descriptors slot by slot, no ``stale`` flag, fractions that a one-bit
        error in a correlation history word would move
      - Model, exact
@@ -256,10 +257,11 @@ Mutants and coverage
 The mutant results come from ``signoff run signoff/meilen_bd.toml -j 4
 --only mutants``, with the ``--seed`` option named in the first column, and
 the coverage from ``--only coverage``. Both include the ``long`` run. The
-default draw, ``--seed 1`` and the coverage were run again on commit
-``bd8c1c6``, after the estimator's read register, with the same results
-(coverage 99.3% of lines and 98.8% of branches). The ``--seed 2`` and
-``--seed 3`` draws were run on commit ``1b0af44``, before it.
+default draw, ``--seed 1``, ``--seed 3`` and the coverage were run on commit
+``70b5810`` with case ``loud`` added to the ``limits_alpha`` run, before that
+change was committed (coverage 99.3% of lines and 98.8% of branches). The
+``--seed 2`` draw was run on commit ``1b0af44``, before the estimator's read
+register.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +279,7 @@ default draw, ``--seed 1`` and the coverage were run again on commit
      - 28 of 30
      - 15 of 20
    * - ``--seed 3``
-     - 29 of 30
+     - 30 of 30
      - 18 of 20
 
 .. list-table::
@@ -287,7 +289,7 @@ default draw, ``--seed 1`` and the coverage were run again on commit
      - Reached
      - Bar
    * - Lines
-     - 979 of 986
+     - 986 of 993
      - 90%
    * - Branches
      - 410 of 415
@@ -377,10 +379,21 @@ that word came from the macro. All 257 descriptors are compared exactly, so
 the run also covers sample indices above 2\ :sup:`18` and slot numbers above
 255. It takes about 3 s of the bench's time.
 
-The ``--seed 3`` draw also leaves bit 18 of the scaled energy stuck at 0 in
-a row of the threshold sum (``cfar.sv``, line 56). It survives the bench as
-it was before these checks as well, and no case has been made for it yet.
-Every other survivor is listed below.
+The ``--seed 3`` draw holds bit 18 of the scaled energy 48E at 0 where it
+enters row 1 of the threshold sum (``cfar.sv``, line 56). While alpha bit 1
+is set, the threshold then falls by 2\ :sup:`19` at every sample where that
+bit is set, which first happens for E from 5,462 to 10,922. The mutant used
+to survive every case. It moves no threshold decision in the cases at
+alpha 43, and in ``alpha19`` it moves five, each within 28 samples of a
+crossing, so GAP 63 joins it to a cluster whose peak stays the same.
+
+Case ``loud`` in the ``limits_alpha`` run now catches it. The case streams
+noise alone over two slots of 1,024 at alpha 18 (rows 1 and 4), GAP 1 and
+GUARD 0, so every crossing is a record of its own. E stays between 4,987 and
+11,462, and bit 18 of 48E is set at 98% of the samples. The model gives 56
+records, and with the mutant the run receives 78. The case generator checks
+that the records change when that bit is lost in row 1. Every other
+survivor is listed below.
 
 Survivors that no test at the pins can reach
 --------------------------------------------

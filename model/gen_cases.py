@@ -145,6 +145,21 @@ class Segment:
         return result
 
 
+def threshold_row_stuck(segment, row, bit):
+    """Released peaks with one bit of SPAN E held at 0 in one row of the threshold sum."""
+    settings = segment.settings
+    i, q = segment.accepted()
+    magnitude, energy = model.correlate(i, q, settings.span)
+    scaled = settings.span * energy
+    threshold = np.zeros_like(scaled)
+    for b in range(8):
+        if settings.alpha >> b & 1:
+            threshold += (scaled & ~(1 << bit) if b == row else scaled) << b
+    cross = 128 * magnitude > threshold
+    cross[:2 * (settings.span - 1)] = False
+    return model.resolve(cross, magnitude, settings.gap, settings.guard)
+
+
 # writers
 
 def write_lines(path, lines):
@@ -348,6 +363,25 @@ def faint():
                     moved[neighbour % 2] += 1
     assert max(p.magnitude for p in result.peaks) < 200
     assert moved[0] >= 3 and moved[1] >= 3, moved
+    return segment, [result]
+
+
+def loud():
+    """Noise alone at alpha 18, GAP 1 and GUARD 0, so that every crossing is a
+    record of its own. E stays between about 5,000 and 11,500, where bit 18 of
+    48 E is set, and about one sample in 30 crosses."""
+    settings = model.Settings(alpha=18, gap=1, guard=0, slot_len=1024)
+    rng = np.random.default_rng(2020)
+    length = stream_length(settings, 2)
+    signal = gaussian(rng, length, 36.0)
+    i, q = quantize(signal)
+    segment = Segment("loud", settings, i, q)
+    result = segment.evaluate()
+
+    # the records must change if that bit were lost in row 1 of the threshold sum
+    closed = len(result.slots) * settings.slot_len + 2 * (settings.span - 1)
+    stuck = [p.index for p in threshold_row_stuck(segment, 1, 18) if p.index < closed]
+    assert stuck != [p.index for p in result.peaks if p.index < closed]
     return segment, [result]
 
 
@@ -677,7 +711,7 @@ def long_stream():
 CASES = [single, slots, late, drops, workload, lambda: alpha_segment("alpha0", 0, 1111),
          lambda: alpha_segment("alpha12", 12, 1212),
          # alpha 19 sets the lower threshold rows, and E near 2^12 makes their low bits count
-         lambda: alpha_segment("alpha19", 19, 1616, sigma=25.0), faint, bank, window, bist_pre, bist_post,
+         lambda: alpha_segment("alpha19", 19, 1616, sigma=25.0), faint, loud, bank, window, bist_pre, bist_post,
          reset_mid, reset_cut, bist_cut, bist_edge, stall, long_stream]
 
 

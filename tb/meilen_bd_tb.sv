@@ -883,6 +883,8 @@ module meilen_bd_tb;
     run_segment("alpha19");
     pulse_reset();
     run_segment("faint");
+    pulse_reset();
+    run_segment("loud");
   endtask
 
   task automatic test_limits_bank();

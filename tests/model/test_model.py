@@ -241,7 +241,7 @@ class Registers(unittest.TestCase):
 
 class Cases(unittest.TestCase):
     def test_written_cases_agree(self):
-        for name in ("single", "slots", "late", "alpha0", "alpha12", "alpha19", "faint", "window"):
+        for name in ("single", "slots", "late", "alpha0", "alpha12", "alpha19", "faint", "window", "loud"):
             self.assertEqual(case_mismatches(name), [], name)
 
     def test_corrupted_case_is_seen(self):
