@@ -16,6 +16,9 @@ set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 # data input behind its lockup latch read -0.36 ns here and +0.80 ns with the slow corner alone. Their functional
 # inputs have a core period of slack, so setup into the divided clock is left to sign-off too.
 set_false_path -setup -from [get_clocks core_clk] -to [get_clocks rpt_div_clk]
+# Hold into the divided clock is read wrongly here for the same reason, and flow/report_hold_corner.tcl repairs it
+# after this stage with one corner loaded at a time.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rpt_div_clk]
 
 # setup and hold at both corners
 estimate_parasitics -placement

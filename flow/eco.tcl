@@ -19,6 +19,7 @@ set_propagated_clock [all_clocks]
 # the exceptions of cts_post.tcl, which has both corners loaded too
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 set_false_path -setup -from [get_clocks core_clk] -to [get_clocks rpt_div_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rpt_div_clk]
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_touch [get_nets -of_objects [get_pins -hierarchical */u_macro/A_DOUT*]]
 # The delay chains of the scan shift hold step and the report pins look like spare buffers to the func repair, which

@@ -36,7 +36,8 @@ floorplan: sram-views
 place: sram-views
 	$(ORFS) place
 
-# The scan shift hold step rewrites 4_cts.odb in a session with the scan_shift constraints, once for each new tree.
+# The scan shift hold step rewrites 4_cts.odb in a session with the scan_shift constraints, once for each new tree, and
+# the report hold step after it in a session for each corner.
 SCAN_HOLD_LOG = $(FLOW_LOGS)/4_2_scan_hold.log
 
 cts: sram-views
@@ -47,6 +48,16 @@ cts: sram-views
 			FLOW_SCAN_SDC=$(CURDIR)/constraints/scan_shift.sdc; \
 	fi
 	grep -q "^scan hold done" $(SCAN_HOLD_LOG)
+	previous=$(SCAN_HOLD_LOG); for corner in slow fast; do \
+		log=$(FLOW_LOGS)/4_3_report_hold_$$corner.log; \
+		if ! grep -q "^report hold $$corner done" $$log 2>/dev/null || [ $$previous -nt $$log ]; then \
+			rm -f $$log; \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_hold_corner.tcl RUN_LOG_NAME_STEM=4_3_report_hold_$$corner \
+				CORNERS=$$corner || exit 1; \
+		fi; \
+		grep -q "^report hold $$corner done" $$log || exit 1; \
+		previous=$$log; \
+	done
 
 route: cts
 	$(ORFS) route
