@@ -187,28 +187,31 @@ set_case_analysis 0 [get_ports test_mode]
 # A routed net that is longer than the resizer's own estimate stays over the limit, so its driver is swapped for the
 # smallest drive of the same cell whose limit covers the load with the same margin. The kit's limits grow with the
 # drive.
-set cap_margin 1.1
-dict for {pin ratio} [capacitance_violators] {
-  set inst [get_cells -of_objects [get_pins $pin]]
-  set cell [get_property $inst ref_name]
-  if {![regexp {^(.+)_(\d+)$} $cell -> family drive]} {
-    puts "eco: $pin ($cell) has no stronger drive"
-    continue
-  }
-  set choice {}
-  foreach candidate [get_lib_cells -quiet */${family}_*] {
-    if {[regexp "^${family}_(\\d+)\$" [get_name $candidate] -> size] && ![get_property $candidate dont_use]
-        && $size >= $drive * $ratio * $cap_margin && ($choice eq "" || $size < [lindex $choice 1])} {
-      set choice [list [get_name $candidate] $size]
+proc size_capacitance_violators {} {
+  set cap_margin 1.1
+  dict for {pin ratio} [capacitance_violators] {
+    set inst [get_cells -of_objects [get_pins $pin]]
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(.+)_(\d+)$} $cell -> family drive]} {
+      puts "eco: $pin ($cell) has no stronger drive"
+      continue
     }
+    set choice {}
+    foreach candidate [get_lib_cells -quiet */${family}_*] {
+      if {[regexp "^${family}_(\\d+)\$" [get_name $candidate] -> size] && ![get_property $candidate dont_use]
+          && $size >= $drive * $ratio * $cap_margin && ($choice eq "" || $size < [lindex $choice 1])} {
+        set choice [list [get_name $candidate] $size]
+      }
+    }
+    if {$choice eq ""} {
+      puts "eco: $pin ($cell) has no drive for [format %.2f $ratio] times its limit"
+      continue
+    }
+    replace_cell $inst [lindex $choice 0]
+    puts [format "eco: %s at %.2f times its limit, %s to %s" $pin $ratio $cell [lindex $choice 0]]
   }
-  if {$choice eq ""} {
-    puts "eco: $pin ($cell) has no drive for [format %.2f $ratio] times its limit"
-    continue
-  }
-  replace_cell $inst [lindex $choice 0]
-  puts [format "eco: %s at %.2f times its limit, %s to %s" $pin $ratio $cell [lindex $choice 0]]
 }
+size_capacitance_violators
 
 # setup and hold
 # Sizing goes first, so that the buffering after it works on what sizing cannot mend and strings no new repeaters on
@@ -329,88 +332,94 @@ puts "eco: $sync_cells delay cells at synchronizer inputs"
 # legalize new and resized cells
 # Cells further than 10 um from them are held in place. With all other cells held, a resized register moved 68 um to
 # the nearest gap, while neighbours that step aside cost only their own short routes.
-set reach [ord::microns_to_dbu 10]
-set changed {}
-set unchanged {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {[dict exists $before [$inst getName]]
-      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-    lappend unchanged $inst
-  } else {
-    set box [$inst getBBox]
-    lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-}
-set held {}
-foreach inst $unchanged {
-  set box [$inst getBBox]
-  set near 0
-  foreach area $changed {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      set near 1
-      break
+proc legalize_changes {before} {
+  set reach [ord::microns_to_dbu 10]
+  set changed {}
+  set unchanged {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $before [$inst getName]]
+        && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      lappend unchanged $inst
+    } else {
+      set box [$inst getBBox]
+      lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
   }
-  if {!$near} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  set held {}
+  foreach inst $unchanged {
+    set box [$inst getBBox]
+    set near 0
+    foreach area $changed {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
+  puts "eco: [llength $changed] new or resized cells, [expr {[llength $unchanged] - [llength $held]}] neighbours free to move"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
 }
-puts "eco: [llength $changed] new or resized cells, [expr {[llength $unchanged] - [llength $held]}] neighbours free to move"
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
+legalize_changes $before
 step_time legalize
 
 # nets whose pins were added, moved, swapped or removed are routed again
 # The resizer already drops the wires of the nets that it edits, but not of those whose cells the legalizer moves.
-set block [ord::get_db_block]
-set after [instance_state]
-set touched {}
-dict for {name state} $after {
-  lassign $state master location orient pins
-  if {![dict exists $before $name]} {
-    lappend touched {*}[dict values $pins]
-    continue
-  }
-  lassign [dict get $before $name] old_master old_location old_orient old_pins
-  if {$master ne $old_master || $location ne $old_location || $orient ne $old_orient} {
-    lappend touched {*}[dict values $pins] {*}[dict values $old_pins]
-    continue
-  }
-  dict for {pin net} $pins {
-    if {![dict exists $old_pins $pin]} {
-      lappend touched $net
-    } elseif {[dict get $old_pins $pin] ne $net} {
-      lappend touched $net [dict get $old_pins $pin]
+proc reroute_touched {before} {
+  set block [ord::get_db_block]
+  set after [instance_state]
+  set touched {}
+  dict for {name state} $after {
+    lassign $state master location orient pins
+    if {![dict exists $before $name]} {
+      lappend touched {*}[dict values $pins]
+      continue
+    }
+    lassign [dict get $before $name] old_master old_location old_orient old_pins
+    if {$master ne $old_master || $location ne $old_location || $orient ne $old_orient} {
+      lappend touched {*}[dict values $pins] {*}[dict values $old_pins]
+      continue
+    }
+    dict for {pin net} $pins {
+      if {![dict exists $old_pins $pin]} {
+        lappend touched $net
+      } elseif {[dict get $old_pins $pin] ne $net} {
+        lappend touched $net [dict get $old_pins $pin]
+      }
     }
   }
-}
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    lappend touched {*}[dict values [lindex $state 3]]
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      lappend touched {*}[dict values [lindex $state 3]]
+    }
   }
-}
-set touched [lsort -unique $touched]
+  set touched [lsort -unique $touched]
 
-set unrouted 0
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+  set unrouted 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
   }
+  puts "eco: [llength $touched] nets changed, $unrouted wires removed"
+  global_route -end_incremental
 }
-puts "eco: [llength $touched] nets changed, $unrouted wires removed"
-global_route -end_incremental
+reroute_touched $before
 step_time groute
 
 # detailed route
@@ -450,12 +459,15 @@ route_eco
 # new nets can break the antenna rules
 # In this session repair_antennas stopped with GRT-0245 (too many arguments) although it was given none, so the
 # repair that it wraps is called directly, with the diode found by the router and one iteration.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  grt::repair_antennas NULL 1 0 0 0
-  route_eco
+proc repair_eco_antennas {} {
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    grt::repair_antennas NULL 1 0 0 0
+    route_eco
+  }
+  puts "eco antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]"
+  puts "eco router violations: [drt::detailed_route_num_drvs]"
 }
-puts "eco antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]"
-puts "eco router violations: [drt::detailed_route_num_drvs]"
+repair_eco_antennas
 step_time droute
 
 # filler
@@ -472,6 +484,47 @@ set extracted [endpoint_slacks $watched]
 functional 0
 foreach pin $watched estimate $repaired extracted $extracted {
   puts [format "eco watched  %7.3f ns estimated, %7.3f ns extracted at %s" $estimate $extracted [get_full_name $pin]]
+}
+
+# rounds on the extracted route
+# The repair above works from estimates on the nets that it makes or moves. In run 13 a fanout buffer of
+# repair_design (a buf_1 on the BIST hold net into the estimator) came back from the router with 0.23 pF, and the
+# estimated +0.158 ns at u_core/u_est/sides_q[25] became -0.278 ns. In run 12 a neighbour that the legalizer moved
+# aside came back over its capacitance limit (u_core/u_shist/_1104_, 304.6 fF against 300). While either shows on the
+# extraction, drivers over their limit get the next drive up, setup is repaired by sizing alone, which moves few
+# cells, hold is repaired, and the changed nets are routed and extracted again.
+set round_margin 0.1
+proc functional_setup_slack {} {
+  functional 1
+  set slack [expr {[[worst_path max slow [all_registers -data_pins]] slack] * 1e9}]
+  functional 0
+  return $slack
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set setup [functional_setup_slack]
+  set over [dict size [capacitance_violators]]
+  if {$setup >= $round_margin / 2 && $over == 0} {
+    break
+  }
+  puts [format "eco round %d: slow setup %.3f ns, %d pins over their capacitance limit" $round $setup $over]
+  remove_fillers
+  global_route -start_incremental
+  set before [instance_state]
+  size_capacitance_violators
+  functional 1
+  repair_timing -setup -setup_margin $round_margin -skip_buffering -verbose
+  functional 0
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  legalize_changes $before
+  reroute_touched $before
+  route_eco
+  repair_eco_antennas
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  read_extracted 5_4_eco_after_$round
+  report_eco "round $round"
+  step_time "round $round"
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
