@@ -284,3 +284,8 @@ Not done
 - Run 10 is not one ``make signoff`` from a clean checkout: its ECO and later
   stages were rebuilt from the routed database of run 9's first invocation.
 - The report registers' hold cells were not cut (99 against 40).
+
+All three were taken up in :doc:`closing_runs`: the chain 7 failure was a
+race of the zero-delay cell models, the report registers' hold is repaired
+one corner at a time, and runs 12 and 14 are whole ``make signoff`` runs from
+clean checkouts.

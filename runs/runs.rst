@@ -5,7 +5,7 @@ Figures are for functional mode at the slow corner. Hold is read with ideal
 clocks before the clock tree, and after it as the worst of the slow and fast
 corners, with scan shift added for the sign-off runs. Area is standard cells
 after placement, with pads, SRAMs and fill left out, except where the row says
-routed. The figures of runs 5 to 9 are sign-off's.
+routed. The figures of runs 5 to 14 are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +154,27 @@ routed. The figures of runs 5 to 9 are sign-off's.
      - 0
      - 0
      - 795,346 (54.76% routed)
+   * - :doc:`closing_runs`, run 12 (clean checkout of ``70b5810``)
+     - GDS with seal ring and fill, one electrical miss
+     - +0.259
+     - 0
+     - +0.046 (func), +0.007 (scan_shift)
+     - 0
+     - 0
+     - 795,466 (54.77% routed)
+   * - :doc:`closing_runs`, run 13 (clean checkout of ``e756a33``)
+     - ECO, stopped
+     - -0.278 (ECO's extraction)
+     - not read
+     - not read
+     - 0
+     - 0 router
+     - not read
+   * - :doc:`closing_runs`, run 14 (clean checkout of ``f00f64d``)
+     - GDS with seal ring and fill, SIGNOFF PASS, own checks pass
+     - +0.208
+     - 0
+     - +0.055 (func), +0.016 (scan_shift)
+     - 0
+     - 0
+     - 794,636 (54.73% routed)
