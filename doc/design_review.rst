@@ -94,7 +94,7 @@ Where that test or run does not exist yet, the last column says so.
      - Output registers on the divided clock ``rpt_div_clk``, forwarded as
        ``rpt_clk``. Pad outside pins listed as macro pins.
      - Timing in func at slow and fast on ``rpt_*`` and sign-off's port
-       budget items, met after routing in run 10 of the closure record.
+       budget items, met after routing in run 14 (clean runs record).
    * - DR-8
      - About 5,000 scan flip-flops at 63.5 um2 leave 8.2 um2 for each other
        cell in a core of 0.54 mm2 of cells.
@@ -174,4 +174,4 @@ Where that test or run does not exist yet, the last column says so.
        exceptions.
      - Sign-off timing in scan_shift after routing. Run 9 of the closure
        record missed hold by 0.10 ns into a synchronizer's first stage, which
-       the ECO now delays, and run 10 met it.
+       the ECO now delays, and runs 10 and 14 met it.

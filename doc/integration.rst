@@ -244,8 +244,8 @@ Every input, clocks included, is timed with a transition of 1.0 ns at its pin.
 Skew between a forwarded clock and its data on the board is part of the port
 delays below, not of the clock. Inside the die, the core clock tree was built
 for an insertion delay of 3.5 ns and a skew of 0.6 ns. On the final layout
-of run 10, with sign-off's parasitics, the insertion delay from the ``clk``
-pin is 3.282 ns and the skew 0.454 ns at the slow corner. Sign-off's mean
+of run 14, with sign-off's parasitics, the insertion delay from the ``clk``
+pin is 3.287 ns and the skew 0.457 ns at the slow corner. Sign-off's mean
 arrival of the core clock at its registers is 2.99 ns (slow), 1.88 ns
 (typical) and 1.29 ns (fast).
 
@@ -388,7 +388,7 @@ the 8.0 ns that the timing guarantees. In scan shift the ``rpt_clk`` pin
 carries ``clk``, and the sample and SPI clock pins are not used, since the
 test clock muxes select ``clk``.
 
-In sign-off run 10 every port path met its timing in every mode and corner, with a port skew of 0.81 ns in scan shift against 1.2 ns.
+In sign-off run 14 every port path met its timing in every mode and corner, with a port skew of 0.94 ns in scan shift against 1.2 ns.
 
 Power and supply grid
 ---------------------
@@ -405,7 +405,7 @@ workload's power, which is 1.6% at the workload's own power. The current in
 every strap, via stack and pad connection must stay under 70% of the DC limit
 of the technology LEF at 1.25 times the same power.
 
-The figures come from sign-off run 10 and the current density check on its
+The figures come from sign-off run 14 and the current density check on its
 currents.
 
 .. list-table::
@@ -425,8 +425,8 @@ currents.
      - 0.86 points
    * - Current density at 1.25 times, worst item
      - 70% of the DC limit
-     - 81.5% of the bar (VSS Metal1 rail)
-     - 18.5% of the bar
+     - 81.4% of the bar (VSS Metal1 rail)
+     - 18.6% of the bar
 
 The maps of drop and of current against its bar are
 ``runs/meilen_bd_ir_VDD.png``, ``runs/meilen_bd_ir_VSS.png``,
@@ -512,7 +512,7 @@ and no capture pattern exists, so only shift is part of the test procedure
 below.
 
 The chain figures below come from the gate-level scan shift test on the
-final netlist of run 10, with 5,091 scan flip-flops and 10 lockup latches.
+final netlist of run 14, with 5,091 scan flip-flops and 10 lockup latches.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +574,7 @@ final netlist of run 10, with 5,091 scan flip-flops and 10 lockup latches.
 
 The tester's inputs are timed against the ``clk`` pin with no minimum delay,
 while the tree clocks the registers 1.3 to 3 ns later. Delay cells behind the
-tester input pads cover that hold. Sign-off run 10 met scan shift hold at every corner, with 0.019 ns at the fast corner. The gate-level shift test fails on chain 7, as listed in the open items.
+tester input pads cover that hold. Sign-off run 14 met scan shift hold at every corner, with 0.016 ns at the fast corner, and the gate-level shift test passed on all eight chains.
 
 Memory BIST
 -----------
@@ -694,13 +694,9 @@ Writing 0x880004 clears ``bist_done`` and takes ``irq`` low.
 Open items
 ----------
 
-Sign-off run 10 passed every check of the sign-off command. Still open:
+Sign-off run 14, one ``make signoff`` from a clean checkout, passed every
+check of the sign-off command and every own check on its layout. Still open:
 
-- The gate-level scan shift test on the final netlist fails on chain 7, whose
-  first bit comes out one cycle early. The cause is not confirmed, and
-  shifting through chain 7 on a tester is not covered until it passes.
-- The report registers carry 99 hold delay cells from a repair that reads
-  two corners at once, where 40 sufficed before.
-- The run that gave these figures rebuilt its ECO stage after two fixes,
-  from the routed database of a clean ``make signoff`` (see the closure
-  record).
+- Scan shift hold at the fast corner is +0.016 ns.
+- No ATPG has been run and no capture pattern exists.
+- The power, IR drop and current figures are for the typical corner only.

@@ -481,8 +481,9 @@ Not covered
   and too few of their samples fall near the threshold to show an error in
   a low bit.
 - Scan shift through the inserted chains, with ``spi_cs_n`` high, is not
-  simulated. The RTL has no chains, and the runs check only the forced-low
-  ``rpt_valid`` and the SPI clear bypass.
+  simulated by the bench. The RTL has no chains, and the runs check only the
+  forced-low ``rpt_valid`` and the SPI clear bypass. The gate-level scan
+  shift test below shifts the chains of the final netlist.
 - The overrun count is checked only for being above 0. An even number of
   overrun events between two core clock edges cancels in the toggle
   synchronizer, which only a held or much slowed core clock can cause.
@@ -549,10 +550,10 @@ own maximal-length sequence for twice the longest chain plus 64 cycles. A chain
 passes when its output is unknown for exactly its number of shift cycles and
 then follows its input bit for bit. ``rpt_valid`` must be low in every cycle.
 The specification gives no rule for ``spi_miso`` and ``irq`` in scan shift, so
-the run only prints the cycle from which they are known (449 on this netlist).
+the run only prints the cycle from which they are known (616 on this netlist).
 
-Results on the final netlists of runs 9 and 10 (:doc:`../runs/closure_by_class`), with
-5,091 scan flip-flops, every one on a chain:
+Results on the final netlist of run 14 (:doc:`../runs/closing_runs`), with
+5,091 scan flip-flops, every one on a chain. Run 12's netlist gave the same:
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +602,7 @@ Results on the final netlists of runs 9 and 10 (:doc:`../runs/closure_by_class`)
      - 637
      - 2
      - 637
-     - fail, first bit out after 636 cycles
+     - pass
 
 With the kit's zero-delay models, chain 7 of runs 9 and 10 gave its first bit
 one cycle early, with 341 of 709 bits wrong. It is the chain of the report
@@ -611,7 +612,8 @@ divider ``u_core/u_clk_rst/div_q``, whose clock passes 17 buffers after the
 divider's output therefore changed before its successor sampled it. With the
 delayed register outputs the same netlist of run 10 passes all eight chains,
 and ``scan-shift-bad`` still fails on chain 3. Sign-off's scan shift hold,
-which times that hop with the extracted delays, met at every corner in run 10.
+which times that hop with the extracted delays, met at every corner in runs 10
+and 14.
 
 The netlist of run 7 passed all eight chains (616 to 624 flip-flops) with
 the zero-delay models. In ``scan-shift-bad`` the script writes a copy of the netlist in which the
@@ -629,7 +631,7 @@ writes ``CTRL.bist_start`` and waits for ``irq``. It then reads ``STATUS``,
 ``BIST_FAIL`` and ``IRQ_STATUS`` with the SPI host of the main testbench. It
 passes with ``STATUS`` 0x0002, ``BIST_FAIL`` 0, ``IRQ_STATUS`` 0x0004, ``irq``
 within 20,000 core cycles of the last SPI edge of the request and
-``rpt_valid`` low throughout. On the final netlists of runs 9 and 10 ``irq`` rises
+``rpt_valid`` low throughout. On the final netlists of runs 12 and 14 ``irq`` rises
 17,957 core cycles after the request and every macro passes: ``u_cand0``,
 ``u_cand1``, ``u_chist_even``, ``u_chist_odd``, ``u_shist0``, ``u_shist1``
 and ``u_rfifo``. With the stuck bit of
@@ -649,7 +651,7 @@ Run times
 ~~~~~~~~~
 
 Each run uses one thread, and its time includes the Icarus build of about
-4 s.
+4 s. The times are from run 14's ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -658,14 +660,15 @@ Each run uses one thread, and its time includes the Icarus build of about
      - Simulated
      - Wall time
    * - ``scan-shift``
-     - 1,312 shift cycles
-     - 49 s
+     - 1,346 shift cycles
+     - 52 s
    * - ``bist-netlist``
      - 144 us
-     - 57 s
+     - 76 s
    * - ``xprop-netlist``
      - 8.8 us
-     - 13 s
+     - 18 s
 
-A scan capture cycle, the functional testbench runs and delays of any kind,
-including hold in scan shift, are not simulated on the netlist.
+A scan capture cycle, the functional testbench runs and delays other than
+the 0.1 ns on register outputs, including hold in scan shift, are not
+simulated on the netlist.
