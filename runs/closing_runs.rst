@@ -52,10 +52,11 @@ Report register hold
 The report registers are clocked by the divided clock, which the flow's
 sessions time with both corners loaded. In such a session the divided clock
 takes the slow corner's latency up to the divider at the fast corner as well,
-so the repair saw hold misses that no single corner has. Run 12's tree step
-put 9 delay cells ahead of each report register's D pin and 4 ahead of each
-RESET_B. On run 10's layout, sign-off read +1.74 ns of hold at the fast
-corner on those D pins, where the eight cells ahead of each gave 1.89 ns.
+so the repair saw hold misses far larger than either corner has. Run 12's
+tree step put 9 delay cells ahead of each report register's D pin and 4 ahead
+of each RESET_B. On run 10's layout, sign-off read +1.74 ns of hold at the
+fast corner on those D pins, where the eight cells ahead of each added
+1.89 ns (read in a session of its own with sign-off's fast parasitics).
 
 From ``e756a33`` the tree, routing and ECO sessions leave hold from
 ``core_clk`` into ``rpt_div_clk`` alone, and ``make cts`` runs

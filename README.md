@@ -11,15 +11,14 @@ SRAM macros and a ring of 57 pads, implemented flat as one level `meilen_bd`.
 
 <img src="runs/meilen_bd_units.png" alt="routed layout by unit" height="400">
 
-The design is **signed off by the sign-off command** on run 10: `SIGNOFF PASS
-meilen_bd: 29 passed` (lock, frozen, levels, faults and record not applicable),
-recorded in `runs/signoff.csv` and `runs/closure_by_class.rst`. Run 10 was
-built by `make signoff` from a clean checkout of `1d40f39`, whose ECO stage
-stopped; its ECO, chip GDS and checks were rebuilt twice from the same routed
-database, the last time at commit `5a702bd`. It is therefore not one
-end-to-end `make signoff`, and `make signoff` itself still fails on one own
-check: the gate-level scan shift test misses on chain 7 (see Open). The
-figures below come from run 10 unless the row says otherwise.
+The design is **signed off by the sign-off command** on run 14, one `make
+signoff` from a clean checkout of commit `f00f64d` at 8 threads
+(`FLOW_THREADS=8 SIGNOFF_THREADS=8`), which ended with exit status 0 after
+1 h 55 min: `SIGNOFF PASS meilen_bd: 29 passed` (lock, frozen, levels, faults
+and record not applicable) and `checks: 11 passed, 0 failed` for the own
+checks on the final layout. The figures are recorded in `runs/signoff.csv`
+and `runs/closing_runs.rst`, and the figures below come from run 14 unless the
+row says otherwise.
 
 RTL freeze was declared at `b8c908b`. One RTL change followed, with a report
 as its reason: `1d40f39` registers the estimator's window read data, since
@@ -29,21 +28,21 @@ every routed layout missed setup on that path (runs/closure_by_class.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.135 ns (func, mbist, slow), +4.18 ns (scan_shift) | run 10 |
-| Setup and hold, every mode and corner | met | worst hold +0.057 ns (func, fast), +0.019 ns (scan_shift, fast) | run 10 |
-| Throughput | one sample per core cycle, no FIFO overrun | `sample_overruns` 0 | run 10, bench run `workload` |
-| Report rate | one descriptor per 16 core cycles | 16.00 | run 10, bench run `workload` |
-| FIFO output to threshold decision | at most 11 core cycles | 7 | run 10, `make latency` |
-| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,182 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | run 10 |
-| Utilization, outline | 53%, die at most 5,478,000 um2 | 54.76% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | run 10 |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.282 ns and 0.454 ns at the slow corner (0.22 ns and 0.15 ns of margin) | run 10, `make clock-tree` |
-| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.81 ns | run 10 |
-| Clock slew | 150 ps at typical | 56 ps | run 10 |
-| Static IR drop | 1.6% at the workload's power | 0.74% (8.9 mV) at 87.8 mW | run 10 |
-| Current density | under 70% of the DC limit at 1.25 times | worst 81.5% of that bar (VSS Metal1 rail) | run 10, `make current-density` |
-| DRC, LVS | clean | 0 markers, LVS clean, 0 router violations | run 10 |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (default draw); 27 of 30, 18 of 20 (`--seed 1`) | run 10; `--seed 1` on `bd8c1c6` |
-| Coverage | 90% lines and branches | 99.3% lines, 98.8% branches | run 10 |
+| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.208 ns (func, mbist, slow), +4.51 ns (scan_shift) | run 14 |
+| Setup and hold, every mode and corner | met | worst hold +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | run 14 |
+| Throughput | one sample per core cycle, no FIFO overrun | `sample_overruns` 0 | run 14, bench run `workload` |
+| Report rate | one descriptor per 16 core cycles | 16.00 | run 14, bench run `workload` |
+| FIFO output to threshold decision | at most 11 core cycles | 7 | run 14, `make latency` |
+| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,133 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | run 14 |
+| Utilization, outline | 53%, die at most 5,478,000 um2 | 54.73% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | run 14 |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.287 ns and 0.457 ns at the slow corner (0.213 ns and 0.143 ns of margin) | run 14, `make clock-tree` |
+| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.94 ns | run 14 |
+| Clock slew | 150 ps at typical | 55 ps | run 14 |
+| Static IR drop | 1.6% at the workload's power | 0.74% (8.9 mV) at 87.8 mW | run 14 |
+| Current density | under 70% of the DC limit at 1.25 times | worst 81.4% of that bar (VSS Metal1 rail) | run 14, `make current-density` |
+| DRC, LVS | clean | 0 markers, LVS clean, 0 router violations | run 14 |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (default draw); 27 of 30, 18 of 20 (`--seed 1`); 30 of 30, 18 of 20 (`--seed 3`) | default in run 14; seeds 1 and 3 on `70b5810` with case `loud` |
+| Coverage | 90% lines and branches | 99.3% lines, 98.8% branches | run 14 |
 
 ## Building and testing
 
@@ -72,7 +71,7 @@ post-route ECO, the GDS with seal ring and fill, then the pin list, the whole
 sign-off run, the gate-level scan shift, BIST and four-state runs on the final
 netlist, the clock tree, macro pin, current density, latency and floorplan
 checks, and the hand-off views. Every check runs even after a failure, and the
-target fails if any does. It takes about 2 hours on 8 threads
+target fails if any does. It took 1 h 55 min on 8 threads in run 14
 (`FLOW_THREADS`, `SIGNOFF_THREADS`).
 
 | Target | What it does |
@@ -102,33 +101,32 @@ target fails if any does. It takes about 2 hours on 8 threads
 
 ## Closed and open
 
-Closed in this round (runs/closure_by_class.rst): setup at the slow corner, by
-a register on the estimator's read path after a placement region and ECO
-changes failed; scan shift hold on the tester pins and into the synchronizers;
-the slew of the `test_mode` net; the scan shift port skew of the report
-divider; the own clock-tree check on the final layout with sign-off's
-parasitics; the `--seed 1` mutant draw (27 of 30); the hand-off views, read
-back by their consumers (`make views`); the committed pin list, compared by
-`make pin-list` and by sign-off's `rebuilt` check.
+Closed in this round (runs/closing_runs.rst): the gate-level scan shift test
+on chain 7, whose failure was a race of the kit's zero-delay cell models at
+the early-clocked report divider (the gate-level runs now give every register
+output 0.1 ns); the report registers' hold, now repaired one corner at a time
+with 36 cells where the two-corner repair put 117; the ECO's setup and
+capacitance misses after its own route, by repair rounds on the extracted
+route; one `make signoff` from a clean checkout passing end to end (run 14);
+the `--seed 3` survivor at `cfar.sv` line 56, caught by case `loud`. In a
+session that reads the layout and SPEF as sign-off's timing scripts do, every
+net with a load carried parasitics, so the escaped-slash finding of the views
+probe is limited to a plain OpenSTA session with `|` as divider.
+
+Earlier rounds (runs/closure_by_class.rst) closed setup at the slow corner,
+scan shift hold, the slew of `test_mode`, the divider's scan shift port skew,
+the own clock-tree check with sign-off's parasitics, the hand-off views and the
+committed pin list.
 
 Open:
 
-- The gate-level scan shift test fails on chain 7 of the final netlist (first
-  bit one cycle early, 341 of 709 bits wrong). The cause is not confirmed; a
-  race in the delay-free models at the report divider, whose clock passes
-  fewer cells than its neighbours', is suspected. Sign-off's scan shift timing
-  passes.
-- The report registers carry 99 hold delay cells (40 before the divider moved
-  to the trunk), because the flow's hold repair reads two corners at once.
-- Run 10 rebuilt its ECO and later stages from an earlier routed database, so
-  no single `make signoff` from a clean checkout has yet passed end to end.
-- A probe of the views found that sign-off's SPEF, read with `|` as its
-  divider, leaves clock buffers whose names hold an escaped slash without
-  parasitics in a plain OpenSTA session. Sign-off's own parasitics check
-  passes; whether sign-off times those nets with their wires was not checked.
-- Five mutants of the `--seed 1` draw and one of `--seed 3` survive; the
-  verification document gives the reason for each.
+- Five mutants of the `--seed 1` draw and the survivors listed for the
+  default and other draws are argued unobservable at the pins; the
+  verification document gives the reason for each. No formal proof of their
+  equivalence was run.
+- Scan shift hold at the fast corner is +0.016 ns, thin against the ECO's
+  hold margin of 0.03 ns.
+- One clock-tree buffer drives no load and was left in.
+- No ATPG and no capture pattern exist; only scan shift is tested.
 
-Release 1.0 is commit `5a702bd` with the layout of run 10: `signoff run
---release` on that build gave `SIGNOFF PASS meilen_bd: 30 passed`
-(runs/release_1_0.rst). The open items above go with it.
+RELEASE_TEXT
