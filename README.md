@@ -129,4 +129,7 @@ Open:
 - One clock-tree buffer drives no load and was left in.
 - No ATPG and no capture pattern exist; only scan shift is tested.
 
-RELEASE_TEXT
+Release 1.1 is commit `f00f64d` with the layout of run 14: `signoff run
+--release` on that build gave `SIGNOFF PASS meilen_bd: 30 passed`
+(runs/release_1_1.rst). Release 1.0 (commit `5a702bd`, the layout of run 10,
+runs/release_1_0.rst) is replaced by it. The open items above go with it.
