@@ -109,9 +109,9 @@ with 36 cells where the two-corner repair put 117; the ECO's setup and
 capacitance misses after its own route, by repair rounds on the extracted
 route; one `make signoff` from a clean checkout passing end to end (run 14);
 the `--seed 3` survivor at `cfar.sv` line 56, caught by case `loud`. In a
-session that reads the layout and SPEF as sign-off's timing scripts do, every
-net with a load carried parasitics, so the escaped-slash finding of the views
-probe is limited to a plain OpenSTA session with `|` as divider.
+session that reads run 10's layout and SPEF as sign-off's timing scripts do,
+every net with a load carried parasitics, so the escaped-slash finding of the
+views probe is limited to a plain OpenSTA session with `|` as divider.
 
 Earlier rounds (runs/closure_by_class.rst) closed setup at the slow corner,
 scan shift hold, the slew of `test_mode`, the divider's scan shift port skew,
