@@ -78,3 +78,4 @@ scan-shift bist-netlist xprop-netlist latency:
 	$(MAKE) --no-print-directory -f tests/Makefile $@
 
 include scripts/views.mk
+include eco/eco.mk
