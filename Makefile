@@ -38,8 +38,8 @@ own-tests-bad:
 include flow/flow.mk
 include scripts/checks.mk
 
-CI_TARGETS = bench coverage mutants model-test own-tests own-tests-bad ci-flow flow-checks-bad check-floorplan-bad \
-	pin-list-bad
+CI_TARGETS = checkout-status bench coverage mutants model-test own-tests own-tests-bad ci-flow flow-checks-bad \
+	check-floorplan-bad pin-list-bad checkout-unchanged-bad checkout-unchanged
 
 ci:
 	bash scripts/run_checks.sh $(CI_TARGETS)
@@ -52,15 +52,16 @@ FINAL_VARIANT = eco
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(FINAL_VARIANT)
 SIGNOFF_OUT = build/signoff/full
 FINAL_CHECKS = pin-list signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
-	check-floorplan views
+	check-floorplan views checkout-unchanged
 FINAL_ENV = FINAL_ODB=$(FINAL_RESULTS)/6_final.odb CTS_ODB=$(FINAL_RESULTS)/6_final.odb \
 	CLOCK_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics MACRO_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	IR_DIR=$(SIGNOFF_OUT)/ir DENSITY_PICTURES=runs NETLIST=$(FINAL_RESULTS)/6_final.v \
+	IR_DIR=$(SIGNOFF_OUT)/ir DENSITY_PICTURES=$(PICTURES) NETLIST=$(FINAL_RESULTS)/6_final.v \
 	SCAN_LOG=$(FLOW_LOGS)/4_1_cts.log
 
 .PHONY: signoff signoff-run scan-shift bist-netlist xprop-netlist latency
 
 signoff:
+	$(MAKE) --no-print-directory checkout-status
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory chip FLOW_VARIANT=$(FINAL_VARIANT)

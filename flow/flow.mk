@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 OPENROAD_BATCH = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 .PHONY: synth floorplan place cts route finish chip ci-flow flow-checks check-floorplan check-floorplan-bad flow-checks-bad \
-	sram-views place-image route-image unit-image
+	sram-views place-image route-image unit-image record-pictures
 
 # sram views with the output load limit in the right unit
 SRAM_LIBS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,\
@@ -153,11 +153,25 @@ ci-flow: place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-checks check-floorplan
 	signoff run signoff/meilen_bd.toml --early $(PLACED_ODB)
 
+# pictures go to PICTURES, and make record-pictures copies them into runs/ for the run whose figures are committed
+PICTURES ?= build/pictures
+PICTURES_RECORD ?= runs
+
 place-image:
-	PLACED_ODB=$(PLACED_ODB) QT_QPA_PLATFORM=offscreen $(OPENROAD_BATCH) flow/image.tcl
+	mkdir -p $(PICTURES)
+	PLACED_ODB=$(PLACED_ODB) PICTURE=$(PICTURES)/meilen_bd_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD_BATCH) flow/image.tcl
 
 route-image:
-	ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb QT_QPA_PLATFORM=offscreen $(OPENROAD_BATCH) flow/route_image.tcl
+	mkdir -p $(PICTURES)
+	ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE=$(PICTURES)/meilen_bd_route.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD_BATCH) flow/route_image.tcl
 
 unit-image:
-	ROUTED_ODB=$(or $(ROUTED_ODB),$(FLOW_RESULTS)/6_final.odb) openroad -python -no_splash -exit flow/unit_image.py
+	mkdir -p $(PICTURES)
+	ROUTED_ODB=$(or $(ROUTED_ODB),$(FLOW_RESULTS)/6_final.odb) UNIT_PICTURE=$(PICTURES)/meilen_bd_units.png \
+		openroad -python -no_splash -exit flow/unit_image.py
+
+record-pictures:
+	ls $(PICTURES)/*.png
+	mkdir -p $(PICTURES_RECORD)
+	cp $(PICTURES)/*.png $(PICTURES_RECORD)/

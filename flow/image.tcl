@@ -6,4 +6,4 @@ save_image -resolution 4.0 \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
   -display_option {Misc/Instances/Pins false} \
-  runs/meilen_bd_place.png
+  $::env(PICTURE)

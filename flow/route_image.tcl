@@ -4,4 +4,4 @@ save_image -resolution 5.0 \
   -display_option {Layers/TopMetal2 false} \
   -display_option {Misc/Instances/Names false} \
   -display_option {Misc/Instances/Pins false} \
-  runs/meilen_bd_route.png
+  $::env(PICTURE)

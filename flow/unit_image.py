@@ -31,7 +31,7 @@ MACRO = ("SRAM macro", (236, 240, 246))
 BACKGROUND = (255, 255, 255)
 
 odb_path = os.environ["ROUTED_ODB"]
-output = os.environ.get("UNIT_PICTURE", "runs/meilen_bd_units.png")
+output = os.environ["UNIT_PICTURE"]
 if not os.path.isfile(odb_path):
     print(f"FAIL: {odb_path} is missing")
     sys.exit(1)

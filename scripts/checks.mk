@@ -46,7 +46,7 @@ macro-pins-bad: sram-views
 
 # supply current density on signoff's own IR solution
 IR_DIR ?= build/signoff/full/ir
-DENSITY_PICTURES ?= runs
+DENSITY_PICTURES ?= build/pictures
 DENSITY_ENV = DENSITY_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 DENSITY = openroad -python -no_splash -exit scripts/check_current_density.py
 
@@ -86,3 +86,21 @@ pin-list-bad:
 		$(CHECK_OPENROAD) scripts/check_pin_list.tcl > $(CHECK_WORK)/pin_list_changed.log 2>&1
 	grep -v "INFO ODB" $(CHECK_WORK)/pin_list_changed.log
 	grep -q "^FAIL: u_pad_spi_miso differs from the committed list" $(CHECK_WORK)/pin_list_changed.log
+
+# a build leaves the checkout as it found it, apart from the record that SIGNOFF_RECORD asks for
+CHECKOUT_BEFORE ?= $(CHECK_WORK)/checkout_before.txt
+CHECKOUT_STATUS = git status --porcelain --untracked-files=all | grep -v -x -F -e ' M $(if $(SIGNOFF_RECORD),runs/signoff.csv,-)' | sort
+
+.PHONY: checkout-status checkout-unchanged checkout-unchanged-bad
+
+checkout-status:
+	mkdir -p $(CHECK_WORK)
+	$(CHECKOUT_STATUS) > $(CHECK_WORK)/checkout_before.txt
+
+checkout-unchanged:
+	test -f $(CHECKOUT_BEFORE)
+	$(CHECKOUT_STATUS) > $(CHECK_WORK)/checkout_after.txt
+	diff $(CHECKOUT_BEFORE) $(CHECK_WORK)/checkout_after.txt
+
+checkout-unchanged-bad:
+	! $(MAKE) --no-print-directory checkout-unchanged CHECKOUT_BEFORE=tests/cases/checkout_status_other.txt
