@@ -428,6 +428,47 @@ currents.
      - 81.4% of the bar (VSS Metal1 rail)
      - 18.6% of the bar
 
+The same workload was also taken through sign-off's power and IR checks at
+the fast and the slow corner, on run 14's layout, with the configuration
+variant ``signoff/meilen_bd_power.toml`` (``--only power,ir`` and
+``-D power_corner=CORNER``). The current density check was run on each of
+their IR solutions at 1.25 times that corner's own currents, with the
+corner's supply. The fast corner's power is 1.240 times the typical figure,
+just under the factor of 1.25 (109.8 mW) that the typical analysis allows
+for, and the slow corner's is 0.80 times. Both corners also meet the drop
+and current bars at 1.25 times their own power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Power
+     - Of 1.25 times typical
+     - IR drop at the corner's power
+     - IR drop at 1.25 times
+     - Current density at 1.25 times
+   * - typ_1p20V_25C (run 14)
+     - 87.8 mW
+     - 80.0%
+     - 0.74% (8.9 mV)
+     -
+     - 81.4% of the bar
+   * - fast_1p32V_m40C
+     - 108.9 mW
+     - 99.2%
+     - 0.76% (10.0 mV)
+     - 0.95% (12.5 mV, VDD)
+     - 91.4% of the bar (VSS Metal1 rail)
+   * - slow_1p08V_125C
+     - 70.4 mW
+     - 64.1%
+     - 0.74% (7.9 mV)
+     - 0.92% (9.9 mV, VDD)
+     - 73.1% of the bar (VSS Metal1 rail)
+
+Of the fast corner's power, 18.1 mW is the pads' own, which the IR solution
+leaves out, and leakage is 0.03 mW. The slow corner's leakage is 0.06 mW.
+
 The maps of drop and of current against its bar are
 ``runs/meilen_bd_ir_VDD.png``, ``runs/meilen_bd_ir_VSS.png``,
 ``runs/meilen_bd_current_VDD.png`` and ``runs/meilen_bd_current_VSS.png``.
@@ -447,8 +488,9 @@ purpose, and are estimates.
      - View it rests on
      - Effect
    * - Power, IR drop, current density
-     - Typical corner only, including the SRAMs' typical Liberty
-     - No slow or fast power has been computed. Glitches are not counted
+     - Activity from a simulation without cell delays, at every corner
+     - Glitches are not counted. Sign-off's own power figure is the typical
+       corner's; the fast and slow corners were run once, on run 14's layout
    * - SRAM timing at the fast corner (1.32 V, -40 C)
      - The kit's SRAM Liberty at 1.32 V and -55 C, since it has no -40 C view
      - Hold and setup of SRAM paths at the fast corner are read 15 C colder
