@@ -27,11 +27,13 @@ coverage:
 
 # own checks, each also shown failing on a bad input
 own-tests:
-	$(MAKE) --no-print-directory -f tests/Makefile latency bist-fault xprop
+	$(MAKE) --no-print-directory -f tests/Makefile latency bist-fault macro-model xprop
 
 own-tests-bad:
 	! $(MAKE) --no-print-directory -f tests/Makefile latency-bad
 	! $(MAKE) --no-print-directory -f tests/Makefile bist-fault-bad
+	! $(MAKE) --no-print-directory -f tests/Makefile bist-faults-bad
+	! $(MAKE) --no-print-directory -f tests/Makefile macro-model-bad
 	! $(MAKE) --no-print-directory -f tests/Makefile xprop-bad
 	! $(MAKE) --no-print-directory -f tests/Makefile q-delay-models-bad
 
@@ -39,7 +41,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 CI_TARGETS = checkout-status bench coverage mutants model-test own-tests own-tests-bad ci-flow flow-checks-bad \
-	check-floorplan-bad pin-list-bad checkout-unchanged-bad checkout-unchanged
+	check-floorplan-bad pin-list-bad eco-src-bad eco-bench checkout-unchanged-bad checkout-unchanged
 
 ci:
 	bash scripts/run_checks.sh $(CI_TARGETS)
@@ -49,8 +51,8 @@ ci:
 # adds the seal ring and fill to its GDS. Every check runs even after a failure, and the target fails if any does.
 # The pin list goes first, since sign-off compares the list that it writes with the committed one.
 FINAL_VARIANT = eco
-FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(FINAL_VARIANT)
-SIGNOFF_OUT = build/signoff/full
+FINAL_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(FINAL_VARIANT)
+SIGNOFF_OUT ?= build/signoff/full
 FINAL_CHECKS = pin-list signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
 	check-floorplan views checkout-unchanged
 FINAL_ENV = FINAL_ODB=$(FINAL_RESULTS)/6_final.odb CTS_ODB=$(FINAL_RESULTS)/6_final.odb \

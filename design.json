@@ -72,7 +72,8 @@
       "+test=long",
       "+test=spi",
       "+test=resets",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_faults +faults=tests/cases/bist_march_faults.hex"
     ]
   },
   "spec": "doc/specification.rst",

@@ -128,6 +128,15 @@ takes its period from ``+period_ns``.
        counters kept, the BIST length, and detection from the first sample
        after the restart
      - Model, interface document
+   * - ``bist_faults``
+     - BIST with stuck-at cells planted in the macro models from the list
+       ``bist_march_faults``: bit 47 of word 0x00 of ``u_chist_even`` at 1,
+       bit 29 of word 0x5A of ``u_shist1`` at 0, and bit 0 of word 0xFF of
+       ``u_rfifo`` at 1
+     - ``irq`` from ``bist_done`` within 20,000 core cycles, ``STATUS``
+       0x0006, ``BIST_FAIL`` naming exactly the three macros (0x0064),
+       ``IRQ_STATUS``, and ``irq`` low once ``bist_done`` is cleared
+     - Interface document, fault list
 
 In case ``bist_edge`` the words ahead of BIST are full-scale and BIST itself
 receives no sample, so only the flush at the end of BIST clears the delay
@@ -138,6 +147,12 @@ last SPI edge of the request to the rise of ``irq`` (``bist_done``
 enabled), and the stream is then timed so that BIST ends 20 symbols into a
 preamble. Seven variants allow the first accepted sample to fall three words
 either side of the aimed one.
+
+In the ``bist_faults`` run a cell stuck at 0 shows only where BIST reads a
+word of ones, and a cell stuck at 1 only where it reads a word of zeros. The
+cells of ``u_chist_even`` and ``u_shist1`` are therefore found by one of the
+two compares each, and a BIST that never reads flags no macro. Word 0xFF is
+the first word of both down elements and the last of both up elements.
 
 In the ``resets`` run, rpt_data is not checked during scan shift because the
 inserted scan chains leave on those pins, and nothing is judged after the
@@ -173,9 +188,48 @@ would leave the SPI bit counter at its random start value in the runs from
 random starts.
 
 The ``long`` run (below) streams past sample 2\ :sup:`18` and slot 255.
-The nine runs take 6 to 8 s together on the RTL, against a limit of 40 s,
-and the sign-off bench check takes 13 to 20 s with the build. They also pass
-on the synthesised netlist from three random starts and from all ones.
+The ten runs take 5 to 8 s together on the RTL, against a limit of 40 s
+(``bist_faults`` 0.2 s), and the sign-off bench check takes 17 to 21 s with
+the build. All ten also pass on the synthesised and the final netlist of run
+14 from three random starts and from all ones (sign-off's ``gatesim`` on that
+build, 164 s on 4 threads).
+
+Macro models
+------------
+
+Sign-off's bench, gatesim and mutant runs, and ``make -f tests/Makefile
+bench``, take both SRAM macros from the model named in the macro entries of
+the sign-off configuration. The other own tests keep the kit's models, and
+``bist-fault`` its own. The model instantiates the kit's behavioral core
+unchanged and lays stuck-at cells over its read data. The cells come from the
+list that ``+faults`` names, one row of seven hex digits per cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27:24
+     - Kind: 1 stuck at 0, 2 stuck at 1, 0 no cell
+   * - 23:20
+     - Not 0 where the testbench expects the macro flagged in ``BIST_FAIL``
+   * - 19:16
+     - Macro, numbered as in ``BIST_FAIL``
+   * - 15:8
+     - Word address
+   * - 7:0
+     - Bit
+
+A model takes the rows of the macro whose instance name (``u_cand0`` to
+``u_rfifo``) is a segment of its hierarchical path, so that one list serves
+the RTL and the flat netlist. The overlay follows the address of the last
+read, write-through included, so a cell reads stuck whatever byte mask wrote
+it. Without ``+faults``, or with no row for the macro, the output is the
+core's own. The own test ``macro-model`` checks this on 20,000 random cycles
+of both ports, with write-through, partial masks and switches of
+``A_BIST_EN``: the traces of the kit's models and of these, unknown bits
+included, are identical. With the list of ``bist_faults`` planted
+(``macro-model-bad``) they first differ in cycle 60.
 
 Timing exceptions
 -----------------
@@ -234,7 +288,8 @@ Own tests
      -
    * - ``make -f tests/Makefile bench``
      - Every testbench run, built with Verilator
-     -
+     - ``bist-faults-bad``, the list of ``bist_faults`` with the cell of
+       ``u_chist_even`` expected in ``u_chist_odd``
    * - ``make -f tests/Makefile latency``
      - FIFO output to threshold decision inside the core, at most 11 core
        cycles (7 measured)
@@ -243,25 +298,34 @@ Own tests
      - BIST against stuck-at cells in an own macro model, each failing macro
        flagged in ``BIST_FAIL``
      - ``bist-fault-bad``, a fault list with a wrong flag
+   * - ``make -f tests/Makefile macro-model``
+     - The macro models of the bench against the kit's, cycle by cycle,
+       without ``+faults``
+     - ``macro-model-bad``, the list of ``bist_faults`` planted
    * - ``make -f tests/Makefile xprop``
      - Four-state simulation of a plain-Verilog copy of the RTL, no unknown
        control output from the second core cycle after the reset release
      - ``xprop-bad``, no reset
    * - ``make own-tests``, ``make own-tests-bad``
-     - The three own tests, and each of them failing on its bad input
+     - The four own tests, and each of them and the ``bist_faults`` run
+       failing on its bad input
      -
+   * - ``make eco-src``
+     - The release 1.2 patch applied to a copy of the sources, and the
+       release 1.1 cases written again by the patched generator byte for
+       byte as committed
+     - ``eco-src-bad``, a copy of the patch whose ``drain.sv`` hunk no longer
+       applies
 
 Mutants and coverage
 --------------------
 
 The mutant results come from ``signoff run signoff/meilen_bd.toml -j 4
 --only mutants``, with the ``--seed`` option named in the first column, and
-the coverage from ``--only coverage``. Both include the ``long`` run. The
-default draw, ``--seed 1``, ``--seed 3`` and the coverage were run on commit
-``70b5810`` with case ``loud`` added to the ``limits_alpha`` run, before that
-change was committed (coverage 99.3% of lines and 98.8% of branches). The
-``--seed 2`` draw was run on commit ``1b0af44``, before the estimator's read
-register.
+the coverage from ``--only coverage``. Both include the ``long`` and
+``bist_faults`` runs. All four draws and the coverage were run on commit
+``ba9a6af`` with the ``bist_faults`` run and the macro models added, before
+that change was committed.
 
 .. list-table::
    :header-rows: 1
@@ -271,13 +335,13 @@ register.
      - Control logic (bar 70%)
    * - Default
      - 28 of 30
-     - 19 of 20
+     - 18 of 20
    * - ``--seed 1``
      - 27 of 30
-     - 18 of 20
+     - 17 of 20
    * - ``--seed 2``
-     - 28 of 30
-     - 15 of 20
+     - 29 of 30
+     - 17 of 20
    * - ``--seed 3``
      - 30 of 30
      - 18 of 20
@@ -295,6 +359,15 @@ register.
      - 410 of 415
      - 90%
 
+On commit ``ba9a6af`` without ``bist_faults`` and with the kit's macro
+models, the default draw caught 28 of 30 and 19 of 20, ``--seed 1`` 27 of 30
+and 18 of 20, and ``--seed 2`` 28 of 30 and 16 of 20. ``bist_faults`` catches
+the two ``mbist`` survivors of ``--seed 2``. With the kit's models, sign-off
+set two mutants aside as changes of a macro's idle pins: ``mbist`` ``wen_q``
+never reset in the default draw and ``drain`` ``dropped_q`` loaded in a
+restart in ``--seed 1``. With the project's models it sets neither aside, so
+both stay survivors, listed below.
+
 The lines and branches not reached are the SNR limits (S = 0, and a result
 below 0 or above 255), the hold of a drained record while the report FIFO is
 full, and the default arm of the BIST state machine.
@@ -305,7 +378,8 @@ of the read answer across a write, and the cases ``drops``, ``faint``,
 draw caught 26 of 30 and 18 of 20, and ``--seed 2`` 21 of 30 and 14 of 20.
 
 The ``--seed 1`` draw then caught 25 of 30, below the bar, and 16 of 20. Its
-nine survivors are these.
+nine survivors are the first nine rows below. The last two are the ``mbist``
+survivors of ``--seed 2``, which the ``bist_faults`` run catches.
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +418,12 @@ nine survivors are these.
    * - ``regs.sv``, line 145
      - ``DROP_LATE`` counter adds 0
      - Not caught, see below
+   * - ``mbist.sv``, line 227
+     - Read compare of ``u_shist1`` blind to a 0 in a word of ones
+     - ``bist_faults``. ``BIST_FAIL`` reads 0x0044 instead of 0x0064
+   * - ``mbist.sv``, line 172
+     - Read enable never set
+     - ``bist_faults``. ``STATUS`` reads 0x0002 and ``BIST_FAIL`` 0
 
 In the ``resets`` run, ``clk`` is stopped while slot 0 of case ``reset_mid``
 drains, ``test_mode`` is raised, and ``rst_n`` is pulsed low for 50 ns with
@@ -420,6 +500,12 @@ allows, or changes it only by an amount that the interface leaves open.
        reaches a macro address while the macro is disabled and a compare
        whose result is used only with a grant
    * - Default
+     - ``mbist`` ``wen_q`` never reset
+     - Without its reset it can hold 1 only from power-up or a reset during
+       a BIST write until the next clock edge, which loads 0. The reset holds
+       ``bist_en`` and ``bist_men`` at 0 all that time, and a BIST write
+       needs both
+   * - Default
      - ``est`` ``stale_q`` never loaded
      - A record is stale only if a history entry is overwritten before it is
        read, that is 512 samples after its peak. A record is estimated at most
@@ -441,14 +527,14 @@ allows, or changes it only by an amount that the interface leaves open.
    * - ``--seed 1``
      - ``regs`` ``DROP_LATE`` counter adds 0
      - Legal operation never drops a record late
+   * - ``--seed 1``
+     - ``drain`` ``dropped_q`` loaded at a slot close during a restart
+     - It reaches only the data input of the report FIFO, which is not
+       written during a restart, and every drain after the restart loads it
+       again at its own close
    * - ``--seed 2``
      - ``drain`` drop of a report only during a restart
      - The report FIFO never fills, so ``DROP_REPORT`` is 0 either way
-   * - ``--seed 2``
-     - ``mbist`` read compare of ``u_shist1`` blind to a 0 in a word of ones;
-       ``mbist`` read enable never set
-     - Only a faulty macro makes a read compare fail. With no reads the
-       writes, the length and the result of BIST are unchanged
    * - ``--seed 2``
      - ``drain`` ``slot_q`` loaded in every cycle
      - It then follows the slot before the current one, which changes 512 or
@@ -470,9 +556,8 @@ allows, or changes it only by an amount that the interface leaves open.
 Not covered
 -----------
 
-- No run drives a faulty macro, so the read compare of BIST, its address
-  order and its read enables are checked only by the own test
-  ``bist-fault``, and only against stuck-at cells.
+- Faulty macros have stuck-at cells only, which every March element finds
+  in any address order, so no run checks the address order of BIST.
 - ``stale``, ``STALE_COUNT``, ``DROP_BANK_BUSY``, ``DROP_LATE`` and
   ``DROP_REPORT`` are never raised, because legal operation never reaches
   their events. Their counters and flags are checked only at 0.
@@ -487,6 +572,173 @@ Not covered
 - The overrun count is checked only for being above 0. An even number of
   overrun events between two core clock edges cancels in the toggle
   synchronizer, which only a held or much slowed core clock can cause.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``CTRL.skip_empty``. It is verified on a patched copy of the
+sources, because the release 1.1 RTL stays as it is. ``eco/skip_empty.patch``
+changes the RTL, the model, the case generator, the testbench and the list of
+runs, and ``make eco-src`` applies it to a copy under
+``build/eco/skip_empty/src``. The patched generator then writes every case
+again into the copy. The release 1.1 cases must come out byte for byte as
+committed, which shows that the patched model gives release 1.1 with the bit
+at 0. The new cases, ``skip_slots`` and ``skip_drops``, exist only in the
+copy, and the patched testbench reads all its cases from there, since the
+bench runs from the project root. ``signoff/meilen_bd_skip_empty.toml``
+judges the copy.
+
+The model takes each write of the bit at a sample position. A write at
+sample n is taken in the core cycle in which sample n reaches the slot
+counter, or after it and before the next sample, so a close at sample n still
+sees the value from before the write. In subset mode a slot that the bit
+leaves without a descriptor has no entry in the expected file, and the
+configuration word 10 of a case gives the number of such slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 30 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Against
+   * - ``skip_empty``
+     - Writes of 0x0004, 0xFFF8, 0xFFFC, 0x0006 and 0x0002 to ``CTRL``, a
+       reset and a BIST with the bit set. Case ``skip_slots``: twelve slots of
+       1,024 at alpha 43, GAP 8 and GUARD 64, bursts in noise in slots 0, 3
+       and 10 and silence elsewhere, the bit set in mid-stream between the
+       closes of slots 1 and 2, and one write timed to each close of slots 5
+       to 9. Case ``skip_drops``: the bit set from the start, full-scale
+       samples at alpha 4, GAP 1 and GUARD 0 over the last 200 samples of
+       slots 1, 3 and 5, each followed by one peak in the next slot that
+       meets a full queue
+     - Bit 2 reads back and bits 0, 1 and 15:3 read 0, the bit is 0 after
+       reset and kept through BIST. Every descriptor, ``DESC_COUNT`` equal to
+       the descriptors received and ``SLOT_COUNT`` to every closed slot. At
+       least one slot with count 0 and ``dropped`` set while the bit is 1
+     - Model, exact (``skip_slots``) and subset (``skip_drops``), interface
+       document
+
+A close cannot be seen at the pins, so the testbench times one from the
+sample stream. The stream pauses for 150 words ahead of the closing sample of
+each of slots 5 to 9, while the testbench shifts in 23 bits of a ``CTRL``
+write. The FIFO write of the closing sample then falls on a known ``smp_clk``
+edge, and the drain takes the close at the 11th core edge after the first one
+that follows it. A request is taken at the second core edge after the first
+one that follows the 24th rising ``spi_sck`` edge. Both numbers were counted
+on the RTL with a probe simulation outside the bench. The testbench sends the
+24th edge in the middle of a core cycle, so that it never meets a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Request minus close, core cycles
+     - Bit written
+     - Bit at the close
+     - Descriptor
+   * - 5
+     - -2
+     - 0
+     - 0
+     - count 0
+   * - 6
+     - -1
+     - 1
+     - 1
+     - none
+   * - 7
+     - 0
+     - 0
+     - 1
+     - none
+   * - 8
+     - +1
+     - 1
+     - 0
+     - count 0
+   * - 9
+     - +2
+     - 0
+     - 1
+     - none
+
+Slots 6 and 7 decide the rule of the interface document (section Concurrent
+events). A drain that sampled the bit one cycle late would report slot 6, and
+one that took a write in the cycle of its request would report slot 7. In
+case ``skip_drops`` slots 4 and 6 lose their only peak at the full queue and
+give count 0 with ``dropped`` set, and slot 2 keeps its record.
+
+The one intended difference at the pins is in the ``spi`` run. It writes
+0xFFFC to ``CTRL``, and release 1.1 expects ``CTRL`` to read 0x0000
+afterwards. On the release 1.2 RTL the release 1.1 testbench therefore fails
+with "register 0x01 reads 0x0004, expected 0x0000" (sign-off run
+``eco_bench_base``), and the patched testbench expects 0x0004 there. No other
+release 1.1 run changes.
+
+The sign-off runs below were made on commit ``ba9a6af`` with this change
+applied and not yet committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - ``eco_bench``
+     - ``signoff run signoff/meilen_bd_skip_empty.toml -j 4 --only lock,design,bench``
+     - Lock, design and bench pass, all ten runs in 5.9 s of simulation
+   * - ``bench``
+     - ``signoff run signoff/meilen_bd.toml -j 4 --only lock,design,bench``
+       (release 1.1)
+     - Lock, design and bench pass, all nine runs in 5.3 s of simulation
+   * - ``eco_coverage``
+     - The release 1.2 configuration, ``-j 4 --only coverage``
+     - 992 of 999 lines, 414 of 419 branches
+   * - ``eco_mutants``
+     - The release 1.2 configuration, ``-j 4 --only mutants``
+     - 28 of 30 over all modules, 19 of 20 in control logic
+   * - ``eco_mutants_seed1``
+     - The same with ``--seed 1``
+     - 26 of 30, 18 of 20
+   * - ``eco_mutants_seed2``
+     - The same with ``--seed 2``
+     - 28 of 30, 16 of 20
+   * - ``eco_mutants_seed3``
+     - The same with ``--seed 3``
+     - 30 of 30, 18 of 20
+
+The lines and branches not reached are those of release 1.1. Of the changed
+logic, the four draws took only ``!skip_empty`` inverted in the drain (default
+draw and ``--seed 2``), which the ``workload`` run catches. Every survivor is
+of a kind listed under Survivors that no test at the pins can reach, except
+``cfar`` ``restart_q`` never reset in the ``--seed 1`` draw. That register
+follows ``restart``, which the BIST controller holds at 0 during a reset while
+the clock runs, so it is 0 before the reset ends either way.
+
+Since the draws hardly reach the new logic, the ``skip_empty`` run was also
+run outside sign-off on altered copies of the release 1.2 RTL, and on the
+release 1.1 RTL. It failed on every one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - First failure of the ``skip_empty`` run
+   * - Release 1.1
+     - ``CTRL`` reads 0x0000 after the write of 0x0004
+   * - ``skip_empty_q`` without reset
+     - ``CTRL`` reads 0x0004 after the reset
+   * - ``dropped`` left out of the drain's condition
+     - Case ``skip_drops`` misses the descriptor of slot 4
+   * - The drain takes a write in the cycle of its request
+     - Case ``skip_slots`` receives slot 7
+   * - The drain samples the bit one cycle late
+     - Case ``skip_slots`` receives slot 6
+
+Gate-level runs of the release 1.2 testbench were not made, because the
+release 1.2 netlist was not built.
 
 Gate-level simulations
 ----------------------

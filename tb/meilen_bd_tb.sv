@@ -1548,6 +1548,47 @@ module meilen_bd_tb;
     settle("bist ending in a preamble");
   endtask
 
+  // bist against the stuck-at cells that the macro models plant from +faults
+  localparam int FAULT_MAX = 8;
+  logic [27:0] fault_row[0:FAULT_MAX-1];
+
+  task automatic test_bist_faults();
+    string path;
+    logic [15:0] flagged = '0;
+    longint start_cycle;
+    start_bench();
+    for (int k = 0; k < FAULT_MAX; k++)
+      fault_row[k] = '0;
+    if (!$value$plusargs("faults=%s", path))
+      fail("no +faults list");
+    $readmemh(path, fault_row);
+    for (int k = 0; k < FAULT_MAX; k++)
+      if (fault_row[k][23:20] != 0)
+        flagged[fault_row[k][18:16]] = 1'b1;
+    if (flagged == 0)
+      fail($sformatf("fault list %s expects no failing macro", path));
+    quiet = 1'b1;
+    reg_write(IRQ_ENABLE, 16'h0004);
+    reg_write(CTRL, 16'h0001);
+    start_cycle = cycle;
+    if (irq !== 1'b0)
+      error("irq high after the BIST request");
+    while (irq !== 1'b1 && cycle - start_cycle < BIST_MAX_CYCLES)
+      @(posedge clk);
+    if (irq !== 1'b1)
+      fail("no bist_done interrupt within 20,000 core cycles");
+    $display("bist_faults: irq %0d core cycles after the request, BIST_FAIL 0x%04h expected", cycle - start_cycle,
+             flagged);
+    expect_reg(STATUS, 16'h0006, "STATUS after BIST with faulty macros");
+    expect_reg(BIST_FAIL, flagged, "macros flagged");
+    expect_reg(IRQ_STATUS, 16'h0004, "bist_done event");
+    reg_write(IRQ_STATUS, 16'h0004);
+    expect_reg(IRQ_STATUS, 16'h0000, "bist_done cleared");
+    if (irq !== 1'b0)
+      error("irq still high after bist_done was cleared");
+    settle("bist with planted faults");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1562,6 +1603,7 @@ module meilen_bd_tb;
       "spi": test_spi();
       "resets": test_resets();
       "bist": test_bist();
+      "bist_faults": test_bist_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle(test_name);

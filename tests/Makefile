@@ -1,23 +1,29 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BUILD := $(ROOT)/build/tb
+TB_BUILD ?= $(ROOT)/build/tb
+BUILD := $(TB_BUILD)
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(ROOT)/tests/models/pad_models.sv
 ICARUS_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 SRAMS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
          $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
          $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
-RTL = $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the macro models of the sign-off bench, which plant the stuck-at cells of a +faults list
+FAULT_SRAMS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(ROOT)/tb/sram_fault_models.sv
+DESIGN_JSON ?= design.json
+RTL = $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
              -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j 4
-TESTS := single slots workload limits_alpha limits_bank spi resets bist long
+TESTS := single slots workload limits_alpha limits_bank spi resets bist long bist_faults
+FAULT_LIST := tests/cases/bist_march_faults.hex
 PERIOD_NS := 7.272
 
 export TMPDIR := /tmp
 
-.PHONY: all model model-test bench latency latency-bad bist-fault bist-fault-bad xprop xprop-bad \
-        scan-shift scan-shift-bad q-delay-models-bad bist-netlist bist-netlist-bad xprop-netlist xprop-netlist-bad
+.PHONY: all model model-test bench bist-faults-bad latency latency-bad bist-fault bist-fault-bad macro-model \
+        macro-model-bad xprop xprop-bad scan-shift scan-shift-bad q-delay-models-bad bist-netlist bist-netlist-bad \
+        xprop-netlist xprop-netlist-bad
 
-all: model-test bench latency bist-fault xprop
+all: model-test bench latency bist-fault macro-model xprop
 
 model:
 	cd $(ROOT) && python3 model/gen_cases.py
@@ -26,15 +32,25 @@ model-test:
 	cd $(ROOT) && python3 -m unittest discover -s tests/model
 
 # top-level testbench, every run
-bench:
+$(BUILD)/bench/bench: $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/tb/spi_host.sv $(ROOT)/tb/meilen_bd_tb.sv \
+                      $(ROOT)/tb/sram_fault_models.sv $(ROOT)/tests/models/pad_models.sv
 	mkdir -p $(BUILD)/bench
 	cd $(ROOT) && $(VERILATOR) --Mdir $(BUILD)/bench --top-module meilen_bd_tb -o bench \
-	  $(CELLS) $(SRAMS) $(RTL) tb/spi_host.sv tb/meilen_bd_tb.sv > $(BUILD)/bench/build.log 2>&1
+	  $(CELLS) $(FAULT_SRAMS) $(RTL) tb/spi_host.sv tb/meilen_bd_tb.sv > $(BUILD)/bench/build.log 2>&1
+
+bench: $(BUILD)/bench/bench
 	cd $(ROOT) && failed=""; for test in $(TESTS); do \
-	  $(BUILD)/bench/bench +test=$$test +period_ns=$(PERIOD_NS) > $(BUILD)/bench/$$test.log 2>&1; \
+	  faults=""; if [ $$test = bist_faults ]; then faults=+faults=$(FAULT_LIST); fi; \
+	  $< +test=$$test $$faults +period_ns=$(PERIOD_NS) > $(BUILD)/bench/$$test.log 2>&1; \
 	  if grep -v '^- ' $(BUILD)/bench/$$test.log | tail -1 | grep -qx 'BENCH PASS'; then echo "$$test: BENCH PASS"; \
 	  else echo "$$test: $$(grep -m1 'BENCH FAIL\|%Error' $(BUILD)/bench/$$test.log)"; failed="$$failed $$test"; fi; \
 	done; test -z "$$failed"
+
+# the fault planted in u_chist_even, expected in u_chist_odd
+bist-faults-bad: $(BUILD)/bench/bench
+	cd $(ROOT) && $< +test=bist_faults +faults=tests/cases/bist_march_faults_bad.hex +period_ns=$(PERIOD_NS) \
+	  > $(BUILD)/bench/bist_faults_bad.log 2>&1; cat $(BUILD)/bench/bist_faults_bad.log
+	grep -v '^- ' $(BUILD)/bench/bist_faults_bad.log | tail -1 | grep -qx 'BENCH PASS'
 
 # FIFO output to threshold decision
 $(BUILD)/latency/latency: $(ROOT)/tests/latency/latency_tb.sv $(ROOT)/tb/spi_host.sv
@@ -65,6 +81,30 @@ bist-fault: $(BUILD)/bist_fault/bist_fault
 bist-fault-bad: $(BUILD)/bist_fault/bist_fault
 	cd $(ROOT) && $< +faults=tests/cases/bist_faults_bad.hex | tee $(BUILD)/bist_fault/bad.log
 	grep -q 'BIST FAULT PASS' $(BUILD)/bist_fault/bad.log
+
+# the fault models against the kit's, cycle by cycle on random accesses
+$(BUILD)/macro_model/kit.vvp: $(ROOT)/tests/macro_model/model_compare_tb.sv
+	mkdir -p $(BUILD)/macro_model
+	iverilog -g2012 -DFUNCTIONAL -o $@ $(SRAMS) $<
+
+$(BUILD)/macro_model/faults.vvp: $(ROOT)/tests/macro_model/model_compare_tb.sv $(ROOT)/tb/sram_fault_models.sv
+	mkdir -p $(BUILD)/macro_model
+	iverilog -g2012 -DFUNCTIONAL -o $@ $(FAULT_SRAMS) $<
+
+macro-model: $(BUILD)/macro_model/kit.vvp $(BUILD)/macro_model/faults.vvp
+	cd $(ROOT) && vvp -n $(BUILD)/macro_model/kit.vvp > $(BUILD)/macro_model/kit.log
+	cd $(ROOT) && vvp -n $(BUILD)/macro_model/faults.vvp > $(BUILD)/macro_model/faults.log
+	grep -q 'MODEL TRACE END' $(BUILD)/macro_model/kit.log
+	cmp $(BUILD)/macro_model/kit.log $(BUILD)/macro_model/faults.log
+	@echo 'MACRO MODEL PASS'
+
+# the same comparison with the bench's fault list planted
+macro-model-bad: $(BUILD)/macro_model/kit.vvp $(BUILD)/macro_model/faults.vvp
+	cd $(ROOT) && vvp -n $(BUILD)/macro_model/kit.vvp > $(BUILD)/macro_model/kit.log
+	cd $(ROOT) && vvp -n $(BUILD)/macro_model/faults.vvp +faults=$(FAULT_LIST) | grep -v 'WARNING\|stuck at' \
+	  > $(BUILD)/macro_model/bad.log
+	grep -q 'MODEL TRACE END' $(BUILD)/macro_model/kit.log
+	cmp $(BUILD)/macro_model/kit.log $(BUILD)/macro_model/bad.log
 
 # four-state simulation on a plain-Verilog copy of the RTL
 $(BUILD)/xprop/meilen_bd.v: $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/tests/xprop/cell_ports.v

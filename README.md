@@ -59,10 +59,10 @@ The test command is
 
 which runs the sign-off checks on the sources (`lock`, `design`, `bench`,
 `coverage`, `mutants`), the model's self-test, the own checks (threshold
-latency, BIST fault detection, four-state reset, each also shown failing on a
-bad input), the flow through placement with its constraint and supply checks,
-the early sign-off on the placed database, the floorplan check and the pin list
-comparison's bad case. `.ci/run` calls it.
+latency, BIST fault detection, the macro models against the kit's, four-state
+reset, each also shown failing on a bad input), the flow through placement with its constraint and supply checks,
+the early sign-off on the placed database, the floorplan check, and the bad
+cases of the pin list comparison and of the ECO copy. `.ci/run` calls it.
 
     make signoff
 
@@ -78,9 +78,10 @@ target fails if any does. It took 1 h 55 min on 8 threads in run 14
 |---|---|
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make mutants`, `make coverage` | sign-off's design, bench, mutant and coverage checks |
-| `make own-tests` | latency, BIST fault and four-state checks |
+| `make own-tests` | latency, BIST fault, macro model and four-state checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route` | flow stages, each saving its database under `build/flow` |
 | `make eco`, `make chip FLOW_VARIANT=eco` | post-route ECO and the final GDS |
+| `make eco-src`, `make eco-src-bad` | the release 1.2 sources and cases, `eco/skip_empty.patch` applied to a copy in `build/eco/skip_empty/src`, or a broken patch shown failing |
 | `make views` | GDS, abstract LEF, netlists, Liberty, SPEF and SDC of the final layout in `build/views`, each read back |
 | `make pin-list`, `make pin-list-update` | pin list of the layout against `doc/meilen_bd_pins.csv` (generated), or rewriting it |
 | `make unit-image`, `make route-image` | the layout pictures in `runs/` |
