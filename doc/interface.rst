@@ -121,7 +121,10 @@ Descriptor
 
 Descriptors are sent slot by slot in slot order. A slot with records gives one
 descriptor for each record, in the order in which the records were estimated.
-A slot without records gives one descriptor with count 0.
+A slot without records gives one descriptor with count 0. In release 1.2 such
+a slot gives no descriptor if ``CTRL.skip_empty`` is 1 at its close and its
+``dropped`` flag is clear. A slot with count 0 and ``dropped`` set is always
+reported.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +232,9 @@ address not listed reads 0 and ignores writes.
      - RW
      - 0x0000
      - bit 0 ``bist_start`` (write 1 to start BIST, reads 0), bit 1
-       ``clear_counters`` (write 1 to clear every counter, reads 0)
+       ``clear_counters`` (write 1 to clear every counter, reads 0), bit 2
+       ``skip_empty`` (1 to send no descriptor for empty slots, reads back
+       its value, release 1.2 only; a release 1.1 part reads 0)
    * - 0x02
      - ``ALPHA``
      - RW
@@ -313,12 +318,18 @@ address not listed reads 0 and ignores writes.
      - ``DESC_COUNT``
      - RO
      - 0x0000
-     - Descriptors written to the report FIFO
+     - Descriptors written to the report FIFO. Slots that ``skip_empty``
+       leaves without a descriptor add nothing
    * - 0x18
      - ``SLOT_COUNT``
      - RO
      - 0x0000
-     - Slots closed
+     - Slots closed, including those without a descriptor
+
+Every write to ``CTRL`` sets ``skip_empty`` to its bit 2, so a write of
+``bist_start`` or ``clear_counters`` must repeat the bit to keep it. Software
+can tell a release 1.2 part by writing ``skip_empty`` and reading it back.
+With the bit at 0, release 1.2 behaves at its pins exactly as release 1.1.
 
 Every counter is 16 bits and stops at 0xFFFF. Each of the five drop counters'
 events sets ``IRQ_STATUS.drop``. ``irq`` is high while any bit
@@ -334,6 +345,10 @@ Concurrent events
 - A write to ``ALPHA``, ``GAP`` or ``GUARD`` applies from the next sample that
   reaches the threshold test. A write to ``SLOT_LEN`` applies from the next
   slot boundary.
+- A write to ``skip_empty`` applies from the next slot that closes after the
+  write takes effect in the core. The drain samples the bit in the core cycle
+  of the close, so a write whose request is taken in that same cycle applies
+  from the slot after it.
 - ``bist_start`` while BIST runs is ignored.
 - Two peaks whose records meet at one bank in one cycle cannot occur, since
   the estimator writes at most one record per 16 core cycles.

@@ -182,6 +182,13 @@ descriptor for each record with the slot's number, record count and flags
 added, or one descriptor with count 0 if it has none. The bank then serves
 the slot after next.
 
+In release 1.2 the drain also samples ``CTRL.skip_empty`` in the cycle of the
+close. If it is 1 and the slot has no records and no ``dropped`` flag, the
+drain writes nothing and ends in the next cycle. The slot is still counted in
+``SLOT_COUNT``, and its bank is cleared as usual. A write of the bit in the
+cycle of a close applies from the next slot (interface document, section
+Concurrent events).
+
 A record is dropped and counted in these cases:
 
 .. list-table::

@@ -103,7 +103,9 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
 CHIP_GDS = $(FLOW_RESULTS)/meilen_bd_chip.gds
 
-chip: $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),eco,finish)
+CHIP_FROM ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),eco,finish)
+
+chip: $(CHIP_FROM)
 	awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(FLOW_RESULTS)/6_final.def > $(FLOW_RESULTS)/die_size.txt
 	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$$(cut -d' ' -f2 $(FLOW_RESULTS)/die_size.txt) -rd height=$$(cut -d' ' -f1 $(FLOW_RESULTS)/die_size.txt) \

@@ -1,4 +1,4 @@
-CHECK_WORK = build/checks
+CHECK_WORK ?= build/checks
 CHECK_RESULTS ?= $(FLOW_RESULTS)
 CTS_ODB ?= $(CHECK_RESULTS)/4_cts.odb
 FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb

@@ -1,4 +1,4 @@
-VIEWS_WORK = build/views
+VIEWS_WORK ?= build/views
 # checks.mk defaults FINAL_ODB to the base variant, so only a FINAL_ODB that is given replaces the ECO's layout here
 VIEWS_ODB = $(if $(filter command line environment,$(origin FINAL_ODB)),$(FINAL_ODB),$(FINAL_RESULTS)/6_final.odb)
 VIEWS_CHIP_GDS = $(dir $(VIEWS_ODB))meilen_bd_chip.gds

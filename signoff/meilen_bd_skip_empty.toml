@@ -20,8 +20,8 @@ built = "build/checks/skip_empty/meilen_bd_pins.csv"
 [frozen]
 start = "$start"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_eco_*"]
-reason = "the fill cells under the ECO's new cells are removed to make room for them"
+except = ["u_core.u_regs.skip_empty$_DFFE_PN0P_"]
+reason = "the ECO's one new register, CTRL.skip_empty, is a new sink on an existing leaf of the clock tree, whose cells and places are unchanged; the fill removed under the new cells is not counted by the check"
 
 [[goal]]
 figure = "cells_added"
