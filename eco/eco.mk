@@ -115,5 +115,5 @@ eco-paths:
 eco-image:
 	mkdir -p build/pictures/$(ECO_NAME)
 	ECO_ODB=$(ECO_RESULTS_DIR)/6_final.odb ECO_START=$(ECO_START_RESULTS)/6_final.odb \
-		PICTURE=build/pictures/$(ECO_NAME)/meilen_bd_$(ECO_NAME)_region.png QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD_BATCH) eco/region_image.tcl
+		PICTURE=build/pictures/$(ECO_NAME)/meilen_bd_$(ECO_NAME)_region.png \
+		openroad -python -no_splash -exit eco/region_image.py

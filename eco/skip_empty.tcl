@@ -186,6 +186,43 @@ proc hook {cell pin net} {
   [$cell findITerm $pin] connect $net
 }
 
+# A signal that release 1.1 buffers has one net for each group of its loads. A new load joins the copy with a pin
+# nearest to it, so that it adds no long branch to a net that was routed for other loads.
+proc local_copy {name x y} {
+  set best {}
+  set nets [list [net $name]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set candidate [lindex $nets $index]
+    foreach iterm [$candidate getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+          lappend nets $output
+        }
+        continue
+      }
+      lassign [$inst getLocation] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $candidate]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: $name has no load to join"
+  }
+  return [lindex $best 1]
+}
+
+proc signal {cell name} {
+  lassign [$cell getLocation] x y
+  return [local_copy $name $x $y]
+}
+
 proc location {inst_name} {
   set box [[inst $inst_name] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -196,7 +233,6 @@ global_route -start_incremental
 # register CTRL.skip_empty, next to the request registers
 # The write decode is built from the request synchronizer, the seen flag and the holding registers, as regs.sv
 # decodes it. A CTRL write loads req_data[2]; every other cycle holds the bit.
-set request_sync u_core/u_regs/u_req_sync/q\$_DFF_PN0_
 set seen u_core/u_regs/req_seen_q\$_DFF_PN0_
 set read_data u_core/u_regs/rd_data\\\[2\\\]\$_DFFE_PN0P_
 set empty u_core/u_drain/empty_q\$_DFFE_PN0P_
@@ -213,37 +249,37 @@ set next [new_net eco_skip_empty_next]
 set skip [new_net u_core/skip_empty]
 
 set cell [add_cell sg13g2_xor2_1 eco_skip_empty_request_xor $regs_x $regs_y]
-hook $cell A [net u_core/u_regs/req_sync]
-hook $cell B [net u_core/u_regs/req_seen_q]
+hook $cell A [signal $cell u_core/u_regs/req_sync]
+hook $cell B [signal $cell u_core/u_regs/req_seen_q]
 hook $cell X $request
 
 set cell [add_cell sg13g2_nor4_1 eco_skip_empty_addr_low_nor $regs_x $regs_y]
-hook $cell A [net {u_core/req_addr\[1\]}]
-hook $cell B [net {u_core/req_addr\[2\]}]
-hook $cell C [net {u_core/req_addr\[3\]}]
-hook $cell D [net {u_core/req_addr\[4\]}]
+hook $cell A [signal $cell {u_core/req_addr\[1\]}]
+hook $cell B [signal $cell {u_core/req_addr\[2\]}]
+hook $cell C [signal $cell {u_core/req_addr\[3\]}]
+hook $cell D [signal $cell {u_core/req_addr\[4\]}]
 hook $cell Y $addr_low
 
 set cell [add_cell sg13g2_nor2_1 eco_skip_empty_addr_top_nor $regs_x $regs_y]
-hook $cell A [net {u_core/req_addr\[5\]}]
-hook $cell B [net {u_core/req_addr\[6\]}]
+hook $cell A [signal $cell {u_core/req_addr\[5\]}]
+hook $cell B [signal $cell {u_core/req_addr\[6\]}]
 hook $cell Y $addr_top
 
 set cell [add_cell sg13g2_and3_1 eco_skip_empty_ctrl_addr_and $regs_x $regs_y]
 hook $cell A $addr_low
 hook $cell B $addr_top
-hook $cell C [net {u_core/req_addr\[0\]}]
+hook $cell C [signal $cell {u_core/req_addr\[0\]}]
 hook $cell X $ctrl_addr
 
 set cell [add_cell sg13g2_and3_1 eco_skip_empty_ctrl_write_and $regs_x $regs_y]
 hook $cell A $request
-hook $cell B [net u_core/req_write]
+hook $cell B [signal $cell u_core/req_write]
 hook $cell C $ctrl_addr
 hook $cell X $ctrl_write
 
 set cell [add_cell sg13g2_mux2_1 eco_skip_empty_next_mux $read_x $read_y]
 hook $cell A0 $skip
-hook $cell A1 [net {u_core/req_data\[2\]}]
+hook $cell A1 [signal $cell {u_core/req_data\[2\]}]
 hook $cell S $ctrl_write
 hook $cell X $next
 
@@ -293,7 +329,7 @@ hook $cell C $skip
 hook $cell X $read_hit
 
 set cell [add_cell sg13g2_nor2b_1 eco_skip_empty_read_select_nor $read_x $read_y]
-hook $cell A [net u_core/req_write]
+hook $cell A [signal $cell u_core/req_write]
 hook $cell B_N $read_hit
 hook $cell Y $read_select
 
@@ -313,8 +349,8 @@ set empty_d [[inst $empty] findITerm D]
 set empty_old [$empty_d getNet]
 
 set cell [add_cell sg13g2_nand3b_1 eco_skip_empty_keep_nand $drain_x $drain_y]
-hook $cell A_N [net u_core/close_dropped]
-hook $cell B [net u_core/close]
+hook $cell A_N [signal $cell u_core/close_dropped]
+hook $cell B [signal $cell u_core/close]
 hook $cell C $skip
 hook $cell Y $keep
 
