@@ -175,3 +175,32 @@ Where that test or run does not exist yet, the last column says so.
      - Sign-off timing in scan_shift after routing. Run 9 of the closure
        record missed hold by 0.10 ns into a synchronizer's first stage, which
        the ECO now delays, and runs 10 and 14 met it.
+   * - DR-17
+     - Release 1.2, ``CTRL.skip_empty``. A host write that reaches the core in
+       the cycle of a slot's close could apply to that slot or to the next,
+       so a host that counts descriptors cannot tell which slot first left
+       out its empty descriptor.
+     - minor
+     - The drain samples the bit in the core cycle of the close, and a write
+       taken in that cycle applies from the next slot (interface document,
+       section Concurrent events).
+     - Release 1.2 bench run ``skip_empty``, case ``skip_slots``: writes
+       timed 2 and 1 cycles before, in, and 1 and 2 cycles after the closes
+       of slots 5 to 9.
+   * - DR-18
+     - Release 1.2. An empty slot whose only record was dropped at a full
+       queue gives no descriptor once empty slots are skipped, so the host
+       loses the only sign of the drop in that slot.
+     - serious
+     - A slot with count 0 and ``dropped`` set always gives its descriptor.
+     - Release 1.2 bench run ``skip_empty``, case ``skip_drops``: slots 4
+       and 6 lose their only peak and give count 0 with ``dropped`` set.
+   * - DR-19
+     - Release 1.2. ``bist_start`` and ``clear_counters`` are written to the
+       same register as ``skip_empty``, so a write of either that leaves bit
+       2 at 0 turns skipping off.
+     - minor
+     - Every write to ``CTRL`` sets the bit to its bit 2, as the interface
+       document states, so software repeats it.
+     - Release 1.2 bench run ``skip_empty``: writes of 0xFFF8, 0xFFFC,
+       0x0006 and 0x0002, and a BIST with the bit set, each read back.
