@@ -56,7 +56,8 @@ eco-layout: $(ECO_RESULTS_DIR)/6_final.gds
 $(ECO_RESULTS_DIR)/6_final.gds: $(ECO_START_RESULTS)/6_final.odb eco/$(ECO_NAME).tcl | sram-views
 	rm -f $(ECO_LAYOUT_LOG) $(ECO_LAYOUT_DRC)
 	$(ORFS) FLOW_VARIANT=$(ECO_NAME) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME).tcl RUN_LOG_NAME_STEM=5_5_$(ECO_NAME) \
-		ECO_START=$(ECO_START_RESULTS)/6_final.odb ECO_SDC=$(ECO_START_RESULTS)/6_final.sdc
+		ECO_START=$(ECO_START_RESULTS)/6_final.odb ECO_SDC=$(ECO_START_RESULTS)/6_final.sdc \
+		ECO_SCAN_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/meilen_bd/base/4_1_cts.log
 	grep -q "^eco done" $(ECO_LAYOUT_LOG)
 	$(call ECO_CLEAN,$(ECO_LAYOUT_DRC))
 	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds
@@ -69,10 +70,11 @@ ECO_SIGNOFF_OUT = build/signoff/$(ECO_NAME)
 ECO_CHECKS = pin-list eco-signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
 	check-floorplan views checkout-unchanged
 ECO_ENV = FINAL_RESULTS=$(ECO_RESULTS_DIR) FINAL_ODB=$(ECO_RESULTS_DIR)/6_final.odb CTS_ODB=$(ECO_RESULTS_DIR)/6_final.odb \
-	PLACED_ODB=$(ECO_RESULTS_DIR)/6_final.odb SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	PLACED_ODB=$(ECO_RESULTS_DIR)/6_final.odb \
+	FLOORPLAN_REGION_ODB=$(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/base/3_place.odb SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 	CLOCK_SPEF_DIR=$(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics MACRO_SPEF=$(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	IR_DIR=$(ECO_SIGNOFF_OUT)/ir DENSITY_PICTURES=build/pictures/$(ECO_NAME) NETLIST=$(ECO_RESULTS_DIR)/6_final.v \
-	SCAN_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/meilen_bd/base/4_1_cts.log CHECK_WORK=build/checks/$(ECO_NAME) \
+	SCAN_LOG=$(ECO_LAYOUT_LOG) CHECK_WORK=build/checks/$(ECO_NAME) \
 	VIEWS_WORK=build/views/$(ECO_NAME) TB_BUILD=$(CURDIR)/build/tb/$(ECO_NAME) DESIGN_JSON=$(ECO_SRC)/design.json
 
 .PHONY: eco-signoff eco-checks eco-signoff-run eco-bench
@@ -103,14 +105,15 @@ ECO_REPORT_LIBS_fast_1p32V_m40C = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C
 
 .PHONY: eco-paths eco-image
 
+ECO_PATHS = REPORT_ODB=$(ECO_RESULTS_DIR)/6_final.odb REPORT_START=$(ECO_START_RESULTS)/6_final.odb \
+	REPORT_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$(1).spef REPORT_LIBS="$(ECO_REPORT_LIBS_$(1))" REPORT_DELAY=$(2) \
+	$(CHECK_OPENROAD) eco/report_paths.tcl > build/checks/$(ECO_NAME)/paths_$(1).log 2>&1 \
+	|| { cat build/checks/$(ECO_NAME)/paths_$(1).log; exit 1; }; grep "^path \|^worst" build/checks/$(ECO_NAME)/paths_$(1).log
+
 eco-paths:
 	mkdir -p build/checks/$(ECO_NAME)
-	set -e; for run in "slow_1p08V_125C max" "fast_1p32V_m40C min"; do set -- $$run; \
-		REPORT_ODB=$(ECO_RESULTS_DIR)/6_final.odb REPORT_START=$(ECO_START_RESULTS)/6_final.odb \
-		REPORT_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$$1.spef REPORT_LIBS="$(ECO_REPORT_LIBS_$$1)" REPORT_DELAY=$$2 \
-		$(CHECK_OPENROAD) eco/report_paths.tcl > build/checks/$(ECO_NAME)/paths_$$1.log 2>&1 \
-		|| { cat build/checks/$(ECO_NAME)/paths_$$1.log; exit 1; }; \
-		grep "^path \|^worst" build/checks/$(ECO_NAME)/paths_$$1.log; done
+	$(call ECO_PATHS,slow_1p08V_125C,max)
+	$(call ECO_PATHS,fast_1p32V_m40C,min)
 
 eco-image:
 	mkdir -p build/pictures/$(ECO_NAME)

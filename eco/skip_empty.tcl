@@ -304,7 +304,7 @@ foreach candidate [$block getInsts] {
 }
 set neighbour [lindex $choice 2]
 lassign [location $neighbour] register_x register_y
-set register [add_cell sg13g2_dfrbpq_1 u_core/u_regs/skip_empty\$_DFFE_PN0P_ $register_x $register_y]
+set register [add_cell sg13g2_sdfrbpq_1 u_core/u_regs/skip_empty\$_DFFE_PN0P_ $register_x $register_y]
 set clock [pin_net $neighbour CLK]
 set reset [pin_net $neighbour RESET_B]
 hook $register D $next
@@ -312,6 +312,118 @@ hook $register CLK $clock
 hook $register RESET_B $reset
 hook $register Q $skip
 puts "eco: skip_empty register beside $neighbour, on [$clock getName] ([llength [$clock getITerms]] pins) and [$reset getName]"
+
+# scan chain
+# The register is a scan flop and goes into the chain just ahead of its neighbour, whose scan input it now drives,
+# so that every flop stays on a chain. That chain grows by one, and the chain table of release 1.1's scan step is
+# printed again with it, for the scan shift test.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The scan enable tree is buffered to the kit's fanout limit of 8, so the register takes the nearest copy that has
+# room for one more load.
+proc root_of {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc copy_with_room {net cell} {
+  lassign [$cell getLocation] x y
+  set best {}
+  set nets [list [root_of $net]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set candidate [lindex $nets $index]
+    set loads 0
+    set distance ""
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+      lassign [$inst getLocation] px py
+      set reach [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance eq "" || $reach < $distance} {
+        set distance $reach
+      }
+    }
+    if {$loads < 8 && $distance ne "" && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $candidate]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no copy of [$net getName] has room for another load"
+  }
+  return [lindex $best 1]
+}
+
+proc chain_of {inst} {
+  set pin [$inst findITerm SCD]
+  for {set steps 0} {$steps < 10000} {incr steps} {
+    set net [$pin getNet]
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^smp_i\[(\d+)\]$} [$bterm getName] -> chain]} {
+        return $chain
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "eco: the scan path from [$inst getName] ends at [$net getName]"
+    }
+    set source [$driver getInst]
+    set next ""
+    foreach name {SCD D A pad} {
+      if {[$source findITerm $name] ne "NULL"} {
+        set next [$source findITerm $name]
+        break
+      }
+    }
+    if {$next eq ""} {
+      error "eco: the scan path from [$inst getName] passes [$source getName], which has no scan input"
+    }
+    set pin $next
+  }
+  error "eco: the scan path from [$inst getName] has no end"
+}
+
+set chain [chain_of [inst $neighbour]]
+set scan_in [[inst $neighbour] findITerm SCD]
+set scan_enable [[inst $neighbour] findITerm SCE]
+hook $register SCD [$scan_in getNet]
+hook $register SCE [copy_with_room [$scan_enable getNet] $register]
+$scan_in disconnect
+$scan_in connect $skip
+
+set stream [open $::env(ECO_SCAN_LOG)]
+set chains 0
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^scan: chain (\d+), (\d+) flops, (.*)$} $line -> index flops rest]} {
+    if {$index == $chain} {
+      incr flops
+    }
+    puts "scan: chain $index, $flops flops, $rest"
+    incr chains
+  }
+}
+close $stream
+if {$chains != 8} {
+  error "eco: $::env(ECO_SCAN_LOG) gives $chains chains, not 8"
+}
+puts "eco: skip_empty register on scan chain $chain, ahead of $neighbour, scan enable from [[[$register findITerm SCE] getNet] getName]"
 
 # read-back at CTRL bit 2
 # The read data register loads read_value[2] on a read request and holds otherwise. Release 1.1 reads 0 at CTRL, so

@@ -223,7 +223,19 @@ if {$east_column < 320.0} {
 }
 
 # correlator region
-set region [$block findRegion correlator]
+# The flow drops the fence after placement, so a routed layout is held to the fence of the placed database that
+# FLOORPLAN_REGION_ODB names.
+if {[info exists ::env(FLOORPLAN_REGION_ODB)] && $::env(FLOORPLAN_REGION_ODB) ne ""} {
+  if {![file isfile $::env(FLOORPLAN_REGION_ODB)]} {
+    fail "$::env(FLOORPLAN_REGION_ODB) is missing"
+  }
+  set fence_db [odb::dbDatabase_create]
+  odb::read_db $fence_db $::env(FLOORPLAN_REGION_ODB)
+  set region [[[$fence_db getChip] getBlock] findRegion correlator]
+  puts "correlator region from $::env(FLOORPLAN_REGION_ODB)"
+} else {
+  set region [$block findRegion correlator]
+}
 if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
   fail "no correlator region"
 } else {
