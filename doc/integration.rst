@@ -614,6 +614,10 @@ final netlist of run 14, with 5,091 scan flip-flops and 10 lockup latches.
      - 2
      - 637
 
+In release 1.2 the ``CTRL.skip_empty`` register is a scan flip-flop on chain
+1, which then has 637 flip-flops and 637 shift cycles, with 5,092 scan
+flip-flops in all. The other chains are unchanged.
+
 The tester's inputs are timed against the ``clk`` pin with no minimum delay,
 while the tree clocks the registers 1.3 to 3 ns later. Delay cells behind the
 tester input pads cover that hold. Sign-off run 14 met scan shift hold at every corner, with 0.016 ns at the fast corner, and the gate-level shift test passed on all eight chains.

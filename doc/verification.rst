@@ -678,7 +678,13 @@ with "register 0x01 reads 0x0004, expected 0x0000" (sign-off run
 release 1.1 run changes.
 
 The sign-off runs below were made on commit ``ba9a6af`` with this change
-applied and not yet committed.
+applied, before the ``bist_faults`` run joined both benches, so they count
+nine release 1.1 runs and ten release 1.2 runs. The release 1.2 sign-off run
+of run 15 (runs/eco_skip_empty.rst) repeated them with all eleven: bench 16 of
+16 items, coverage 992 of 999 lines and 414 of 419 branches, mutants 28 of 30
+and 18 of 20 in the default draw, and gatesim 22 of 22, every run on the
+synthesized and the final ECO netlist from three random starts and from all
+ones.
 
 .. list-table::
    :header-rows: 1
@@ -737,8 +743,9 @@ release 1.1 RTL. It failed on every one.
    * - The drain samples the bit one cycle late
      - Case ``skip_slots`` receives slot 6
 
-Gate-level runs of the release 1.2 testbench were not made, because the
-release 1.2 netlist was not built.
+The release 1.2 testbench ran on the ECO's netlists in that gatesim check. The
+own gate-level runs (scan shift on all eight chains, BIST on the netlist and
+the four-state reset) passed on the ECO's final netlist too.
 
 Gate-level simulations
 ----------------------

@@ -84,3 +84,129 @@ cells for the rest of the spans and 25 fill cells removed. Sign-off
 hold +0.016 ns, frozen with ``cells_added`` 13, ``cells_moved`` 0,
 ``cells_removed`` 0, ``cells_resized`` 0 and ``nets_rerouted`` 38, and the
 equivalence of the ECO's netlist with the patched RTL's synthesis.
+
+The deck checks of the second trial passed as well (drc 3 of 3 in 28 min,
+lvs 26 of 26, antenna, routing). Its floorplan check did not::
+
+    FAIL: no correlator region
+    FAIL: flops without scan: {u_core/u_regs/skip_empty$_DFFE_PN0P_}
+
+The first line comes from the routed database, which no longer holds the
+fence; release 1.1's routed database gives it too. The floorplan check now
+takes the fence from the placed database of release 1.1
+(``FLOORPLAN_REGION_ODB``) when it reads a routed layout. The second is a real
+miss: a plain register is on no scan chain, and the scan shift test fails on
+a flop that no chain reaches. In the third trial the register is an
+sdfrbpq_1, put into chain 1 just ahead of its neighbour, whose scan input it
+now drives. The ECO prints release 1.1's chain table with chain 1 at 637
+flops, and the scan shift test on the third trial's netlist passed all eight
+chains. Sign-off then found the scan enable fanout buffer at 9 loads against
+the limit of 8::
+
+    fail fanout/scan_shift/slow_1p08V_125C: 1 pins over; worst u_core/fanout11447/X 9 (at most 8)
+
+The register now takes the nearest copy of the scan enable tree with room
+for one more load (``u_core/net11453``). The fourth trial passed electrical,
+slack, frozen and equiv, with setup +0.205 ns and hold +0.016 ns.
+
+Release 1.2 run
+---------------
+
+Run 15 first rebuilt release 1.1 with one ``make signoff`` from a clean
+checkout of ``6a930b6`` at 8 threads, and its figures equal run 14's (the
+README gives them). After the release 1.1 ECO stage had written its database,
+the checkout was brought to ``bd88cc3``, which changes only the ECO's own
+scripts, and ``make eco-signoff`` ran beside the rest of ``make signoff`` at
+6 threads (``FLOW_THREADS=6 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record``). It
+ended with exit status 0 after 55 min::
+
+    SIGNOFF PASS meilen_bd-skip_empty: 30 passed; not applicable: lock, levels, faults, record
+    checks: 12 passed, 0 failed
+
+The ECO took the same decisions as the fourth trial, on the same cells::
+
+    eco: skip_empty register beside u_core/u_regs/count_q\[5\]$_DFFE_PN0P_, on clknet_leaf_35_clock_tap_field_2_1_out (7 pins) and u_core/u_regs/net9611
+    eco: skip_empty register on scan chain 1, ahead of u_core/u_regs/count_q\[5\]$_DFFE_PN0P_, scan enable from u_core/net11453
+    eco: 1 antenna diodes
+    eco: 24 cells added, 26 fill cells removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Place (um)
+   * - xor2, nor4, nor2, two and3 (write decode)
+     - 1231 to 1241, 892 to 896, beside ``req_seen_q``
+   * - ``skip_empty`` register (sdfrbpq_1)
+     - 1236, 794, beside ``count_q[5]``
+   * - mux2, and3, nor2b, or2 (next state, read-back)
+     - 1220 to 1223, 816 to 832, beside ``rd_data[2]``
+   * - buf_8 (``wire12923``, from ``repair_design``)
+     - 1033, 1584, halfway along the ``skip_empty`` net
+   * - nand3b, and2, antenna diode
+     - 822 to 825, 2438 to 2446, beside ``empty_q``
+
+The pictures ``runs/skip_empty/meilen_bd_skip_empty_region_*.png`` show each
+group with the pins that it joins (``make eco-image``). The nets that lost
+their wires and were routed again are the new ones and ``close_dropped``,
+the drain's copy of ``close`` (``u_core/u_drain/net12743``), ``req_addr[0:6]``,
+``req_data[2]``, ``req_write``, ``req_sync``, ``req_seen_q``, the clock leaf
+``clknet_leaf_35_clock_tap_field_2_1_out``, the reset net
+``u_core/u_regs/net9611``, the scan enable copy ``u_core/net11453``, the
+scan path from ``u_smp_fifo/overrun_seen_q``, and the old D nets of
+``rd_data[2]`` and ``empty_q``. Sign-off counts 42 rerouted nets, since the
+router also moved neighbours' wires. The detailed route took 8 min 21 s and
+left no violation and no antenna fault.
+
+Frozen figures and goals: ``cells_added`` 13 (at most 100), ``cells_moved``
+0, ``cells_removed`` 0, ``cells_resized`` 0, and pins, pin order, outline,
+placement and clock tree unchanged apart from the excepted register.
+
+Timing before and after, as sign-off read it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 15)
+     - Release 1.2 (run 15)
+   * - Setup, func and mbist, slow
+     - +0.208 ns
+     - +0.205 ns
+   * - Setup, scan_shift, slow
+     - +4.51 ns
+     - +4.45 ns
+   * - Hold, func, fast
+     - +0.055 ns
+     - +0.055 ns
+   * - Hold, scan_shift, fast
+     - +0.016 ns
+     - +0.016 ns
+   * - Power at the workload, typical
+     - 87.80 mW
+     - 87.81 mW
+   * - IR drop, worst current of the bar
+     - 0.74%, 81.4%
+     - 0.74%, 81.4%
+   * - Clock tree, slow: insertion, skew, sinks
+     - 3.287 ns, 0.457 ns, 4,744
+     - 3.287 ns, 0.457 ns, 4,745
+
+The worst paths through each new cell, from ``make eco-paths`` on the ECO
+run's parasitics (functional constraints, one corner a session, no derating,
+so a few ps off sign-off's figures)::
+
+    worst max slack through the 13 new cells: 1.789 ns     (eco_skip_empty_empty_and to empty_q/D, slow)
+    worst min slack through the 13 new cells: 0.295 ns     (eco_skip_empty_read_or to rd_data[2]/D, fast)
+
+The write decode has no hold path, since hold is not timed from ``spi_clk``
+into ``core_clk``. The register's own worst setup path is 4.372 ns of slack
+to ``empty_q``, over the buffered 1.9 mm net. The ECO's own checks passed on
+its layout: pin list unchanged, scan shift on all eight chains (chain 1 at
+637), BIST on the netlist over all seven macros, four-state reset, clock tree
+at three corners, macro pins, current density (81.4% of the bar), latency (7
+core cycles on the patched RTL), floorplan with release 1.1's fence, the
+hand-off views, and the checkout unchanged apart from ``runs/signoff.csv``.
+
+Not done: the ECO was not run from a checkout of ``bd88cc3`` of its own, and
+no ATPG or capture pattern covers the new register.

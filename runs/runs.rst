@@ -5,7 +5,7 @@ Figures are for functional mode at the slow corner. Hold is read with ideal
 clocks before the clock tree, and after it as the worst of the slow and fast
 corners, with scan shift added for the sign-off runs. Area is standard cells
 after placement, with pads, SRAMs and fill left out, except where the row says
-routed. The figures of runs 5 to 14 are sign-off's.
+routed. The figures of runs 5 to 15 and of the ECO trials are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,45 @@ routed. The figures of runs 5 to 14 are sign-off's.
      - 0
      - 0
      - 794,636 (54.73% routed)
+   * - :doc:`eco_skip_empty`, run 15 (clean checkout of ``6a930b6``), release 1.1
+     - GDS with seal ring and fill, SIGNOFF PASS, own checks pass
+     - +0.208
+     - 0
+     - +0.055 (func), +0.016 (scan_shift)
+     - 0
+     - 0
+     - 794,636 (54.73% routed)
+   * - :doc:`eco_skip_empty`, ECO trial 1 on run 14's database
+     - ECO, sign-off with electrical and setup misses on ``close``
+     - -1.003
+     - -4.884
+     - not read
+     - 0
+     - 0 router, decks not finished
+     - not read
+   * - :doc:`eco_skip_empty`, ECO trial 2
+     - ECO, GDS, sign-off electrical, slack, frozen, equiv and decks pass;
+       floorplan check finds the register on no scan chain
+     - +0.206
+     - 0
+     - +0.016 (scan_shift)
+     - 0
+     - 0
+     - not read
+   * - :doc:`eco_skip_empty`, ECO trials 3 and 4
+     - ECO; trial 3 over the scan enable fanout limit, trial 4 passes
+       electrical, slack, frozen and equiv
+     - +0.205
+     - 0
+     - +0.016 (scan_shift)
+     - 0
+     - 0 router
+     - not read
+   * - :doc:`eco_skip_empty`, run 15, release 1.2 (``make eco-signoff`` at ``bd88cc3``)
+     - ECO, GDS with seal ring and fill, SIGNOFF PASS, own checks pass
+     - +0.205
+     - 0
+     - +0.055 (func), +0.016 (scan_shift)
+     - 0
+     - 0
+     - 794,858 (54.74% routed)
