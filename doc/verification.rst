@@ -325,7 +325,8 @@ The mutant results come from ``signoff run signoff/meilen_bd.toml -j 4
 the coverage from ``--only coverage``. Both include the ``long`` and
 ``bist_faults`` runs. All four draws and the coverage were run on commit
 ``ba9a6af`` with the ``bist_faults`` run and the macro models added, before
-that change was committed.
+that change was committed. The sign-off run of run 15 (commit ``6a930b6``)
+gave the same default draw and coverage.
 
 .. list-table::
    :header-rows: 1

@@ -22,3 +22,13 @@ sign-off does not count.
 What the release does not cover is listed in the README: the mutants argued
 unobservable, the thin scan shift hold margin at the fast corner, one unloaded
 clock-tree buffer, and the absence of ATPG patterns.
+
+Run 15 rebuilt release 1.1 from a clean checkout of ``6a930b6``, whose
+sign-off configuration adds the bench run ``bist_faults`` and the macro models
+that plant its faults. The same release command on that build, at 8 threads,
+ended after 16 min with::
+
+   SIGNOFF PASS meilen_bd: 30 passed; not applicable: lock, frozen, levels, faults
+
+Its record check passed 19 of 19 figures against run 14's, and the notes again
+list the 775 markers where a bond pad meets its I/O cell.

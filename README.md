@@ -192,6 +192,11 @@ Releases:
   (runs/release_1_1.rst). `signoff run --release` on run 15's rebuild, with
   the configuration of `6a930b6` (which adds run `bist_faults`), gave
   `SIGNOFF PASS meilen_bd: 30 passed`. It has no `skip_empty` bit.
-- Release 1.2 is commit `bd88cc3` with the ECO layout of run 15
-  (runs/release_1_2.rst). Release 1.0 (commit `5a702bd`, runs/release_1_0.rst)
-  is replaced. The open items above go with both releases.
+- Release 1.2 is commit `bd88cc3` with the ECO layout of run 15:
+  `signoff run signoff/meilen_bd_skip_empty.toml --release` on that build
+  gave `SIGNOFF PASS meilen_bd-skip_empty: 31 passed` (runs/release_1_2.rst).
+  Release 1.0 (commit `5a702bd`, runs/release_1_0.rst) is replaced. The open
+  items above go with both releases.
+
+CI (`.ci/run` on a clean clone of `7c66783` with an empty HOME, 4 threads)
+passed 15 checks, 0 failed, in 9.4 min. Later commits change only documents.
