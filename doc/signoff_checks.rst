@@ -87,8 +87,9 @@ shape fails the check.
 Items are reported per layer as straps (rails, straps and the core ring), via
 stacks (the arrays and their landing pads), pad connections (anything over a
 pad cell) and macro pins. The target also draws the IR drop and the use of
-the bar as 5 um a pixel pictures, ``runs/meilen_bd_ir_NET.png`` and
-``runs/meilen_bd_current_NET.png``, through ImageMagick (Debian package
+the bar as 5 um a pixel pictures, ``meilen_bd_ir_NET.png`` and
+``meilen_bd_current_NET.png`` in ``build/pictures`` (``make record-pictures``
+copies a run's set into ``runs/``), through ImageMagick (Debian package
 ``imagemagick``). Drop is drawn in mV against 2% of the supply and current in
 percent of the bar, each with a colour scale, white above full scale and the
 worst point marked. Without ImageMagick the check still runs and prints that
@@ -140,3 +141,24 @@ layout that passes the other tests.
 The bad cases swap ``u_pad_clk`` with ``u_pad_iovss_south``, which takes the
 clock out of the corner slot, and compare the layout with a list whose
 ``spi_miso`` drive reads 16 mA (``tests/cases/pin_list_miso_drive.csv``).
+
+Checkout
+--------
+
+``make signoff``, ``make eco-signoff`` and CI record ``git status`` before
+they build (``checkout-status``) and compare it after their checks
+(``checkout-unchanged``), so that a build which writes into the committed
+files fails. Only ``runs/signoff.csv`` may change, and only when
+``SIGNOFF_RECORD`` asks for the record. The bad case compares the checkout
+with a status that lists a modified picture in ``runs/``.
+
+Release 1.2 layout
+------------------
+
+The own checks run on the ECO's layout with the same scripts, in work folders
+of their own. Two inputs differ. The scan shift test reads the chain table
+that the ECO prints, in which chain 1 has the new register. The floorplan
+check reads the correlator fence from release 1.1's placed database
+(``FLOORPLAN_REGION_ODB``), because the flow drops the fence after placement
+and a routed database has none.
+
