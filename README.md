@@ -24,9 +24,10 @@ the sign-off command**.
   (lock, frozen, levels, faults and record not applicable) and `checks: 12
   passed, 0 failed`. Every recorded figure came out as run 14's, so
   `runs/signoff.csv` is unchanged for `meilen_bd`.
-- Release 1.2 was built by `make eco-signoff` in run 15's checkout after that
-  run, at commit `bd88cc3` (the ECO's scripts only differ from `6a930b6`), at
-  6 threads, with exit status 0 after 55 min: `SIGNOFF PASS
+- Release 1.2 was built by `make eco-signoff` in run 15's checkout, started
+  once release 1.1's final database was written and run beside the rest of
+  that run, at commit `bd88cc3` (only the ECO's scripts differ from
+  `6a930b6`), at 6 threads, with exit status 0 after 55 min: `SIGNOFF PASS
   meilen_bd-skip_empty: 30 passed` (lock, levels, faults and record not
   applicable) and `checks: 12 passed, 0 failed` on the ECO's layout
   (runs/eco_skip_empty.rst).
@@ -37,6 +38,8 @@ release 1.2 unless a row says otherwise.
 RTL freeze was declared at `b8c908b`. One RTL change followed, with a report
 as its reason: `1d40f39` registers the estimator's window read data, since
 every routed layout missed setup on that path (runs/closure_by_class.rst).
+The RTL is now locked, and release 1.2's RTL change lives only in
+`eco/skip_empty.patch`.
 
 ## Targets and results
 
@@ -183,8 +186,8 @@ Open:
   which is a new sink of the clock tree. The fill removed under the new cells
   needs no entry, since the check does not count fill, and an entry for it
   fails as matching no change.
-- Release 1.2 was built in the checkout of release 1.1's run 15 after that
-  run, not from a checkout of its own commit alone.
+- Release 1.2 was built in the checkout of release 1.1's run 15, not from a
+  clean checkout of its own commit.
 
 Releases:
 
