@@ -208,5 +208,13 @@ at three corners, macro pins, current density (81.4% of the bar), latency (7
 core cycles on the patched RTL), floorplan with release 1.1's fence, the
 hand-off views, and the checkout unchanged apart from ``runs/signoff.csv``.
 
-Not done: the ECO was not run from a checkout of ``bd88cc3`` of its own, and
-no ATPG or capture pattern covers the new register.
+Stage times of run 15, from the logs: release 1.1 synthesis 44 s, floorplan
+14 s, placement 3 min 24 s, clock tree 1 min 50 s, scan shift hold 8 min 44 s,
+report register hold 28 s, global route 3 min 53 s, detailed route 18 min 48 s,
+post-route ECO 16 min, report and GDS 1 min 52 s, seal ring and fill 10 min,
+sign-off 27 min, own checks 10 min. Release 1.2: patched synthesis 48 s, ECO
+8 min 41 s, report and GDS 2 min 2 s, seal ring and fill 9 min 7 s, sign-off
+27.5 min, own checks 7 min.
+
+Not done: the ECO was not run from a clean checkout of ``bd88cc3`` of its
+own, and no ATPG or capture pattern covers the new register.
