@@ -216,5 +216,15 @@ sign-off 27 min, own checks 10 min. Release 1.2: patched synthesis 48 s, ECO
 8 min 41 s, report and GDS 2 min 2 s, seal ring and fill 9 min 7 s, sign-off
 27.5 min, own checks 7 min.
 
-Not done: the ECO was not run from a clean checkout of ``bd88cc3`` of its
-own, and no ATPG or capture pattern covers the new register.
+Run 16 repeated both parts from one clean checkout of ``f295a5c``, without
+``SIGNOFF_RECORD``, so that the record check compared every figure with
+``runs/signoff.csv``. ``make signoff`` (8 threads) ended with exit status 0
+after 1 h 32 min, ``SIGNOFF PASS meilen_bd: 30 passed`` and 12 own checks
+passed. ``make eco-signoff`` (6 threads), started once release 1.1's final
+database was written, ended with exit status 0 after 56 min,
+``SIGNOFF PASS meilen_bd-skip_empty: 31 passed`` and 14 own checks passed
+(with ``eco-paths`` and ``eco-image``). Its ECO placed the same 24 cells, and
+its figures (setup +0.205 ns, hold +0.016 ns, 13 cells added, 42 nets
+rerouted, 87.81 mW) and path report equal run 15's.
+
+Not done: no ATPG or capture pattern covers the new register.

@@ -5,7 +5,7 @@ Figures are for functional mode at the slow corner. Hold is read with ideal
 clocks before the clock tree, and after it as the worst of the slow and fast
 corners, with scan shift added for the sign-off runs. Area is standard cells
 after placement, with pads, SRAMs and fill left out, except where the row says
-routed. The figures of runs 5 to 15 and of the ECO trials are sign-off's.
+routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +220,12 @@ routed. The figures of runs 5 to 15 and of the ECO trials are sign-off's.
      - 0
      - 0
      - 794,858 (54.74% routed)
+   * - :doc:`eco_skip_empty`, run 16 (clean checkout of ``f295a5c``), both releases
+     - GDS of release 1.1 and of the ECO, SIGNOFF PASS for both with the
+       record compared, own checks pass
+     - +0.208 (1.1), +0.205 (1.2)
+     - 0
+     - +0.055 (func), +0.016 (scan_shift)
+     - 0
+     - 0
+     - 794,636 (1.1), 794,858 (1.2)
