@@ -209,5 +209,6 @@ Releases:
   Release 1.0 (commit `5a702bd`, runs/release_1_0.rst) is replaced. The open
   items above go with both releases.
 
-CI (`.ci/run` on a clean clone of `7c66783` with an empty HOME, 4 threads)
-passed 15 checks, 0 failed, in 9.4 min. Later commits change only documents.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 checks, 0
+failed: on `7c66783` in 9.4 min at 4 threads, and on `94da9fd`, whose later
+commits change only documents, at 8 threads.
