@@ -147,11 +147,69 @@ proc tap_middles {taps} {
   return $middle
 }
 
+# clock gates and their registers
+# A gate later than the target takes its clock from one trunk buffer further up, and an early one gets delay buffers
+# behind its output, where they stop with its registers.
+set gates {}
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $gate_master} {
+    dict set gates [$inst getName] [clock_sinks [[$inst findITerm GCLK] getNet]]
+  }
+}
+
 estimate_parasitics -placement
 set middle [tap_middles $taps]
 set target [tcl::mathfunc::max {*}[dict values $middle]]
 set step 0.12
 for {set round 1} {$round <= 5} {incr round} {
+  set gate_changes 0
+  if {[dict size $gates] > 0} {
+    dict for {gate deficit} [tap_middles $gates] {
+      set deficit [expr {$target - $deficit}]
+      set inst [$block findInst $gate]
+      set clock_pin [$inst findITerm CLK]
+      if {$deficit < -0.03} {
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          puts "clock gate $gate is [format %.3f [expr {-$deficit}]] ns late with no buffer above it"
+          continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+        incr gate_changes
+        continue
+      }
+      set count [expr {int(floor($deficit / $step + 0.2))}]
+      if {$count < 1} {
+        continue
+      }
+      set output_pin [$inst findITerm GCLK]
+      set load [$output_pin getNet]
+      set input [odb::dbNet_create $block ${gate}_delay_${round}_in]
+      $input setSigType CLOCK
+      $output_pin disconnect
+      $output_pin connect $input
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name ${gate}_delay_${round}_$index
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        if {$index == $count - 1} {
+          set output $load
+        } else {
+          set output [odb::dbNet_create $block ${name}_out]
+          $output setSigType CLOCK
+        }
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set input $output
+      }
+      incr gate_changes
+    }
+  }
+
   set padded {}
   dict for {tap pins} $taps {
     set deficit [expr {$target - [dict get $middle $tap]}]
@@ -177,7 +235,7 @@ for {set round 1} {$round <= 5} {incr round} {
     [$inst findITerm A] connect $input
     dict set padded $tap [list [dict get $middle $tap] $count]
   }
-  if {[dict size $padded] == 0} {
+  if {[dict size $padded] == 0 && $gate_changes == 0} {
     break
   }
 
@@ -190,9 +248,14 @@ for {set round 1} {$round <= 5} {incr round} {
     set gained [expr {$gained + [dict get $middle $tap] - $before}]
     incr buffers $count
   }
-  set step [expr {max(0.03, $gained / $buffers)}]
+  if {$buffers > 0} {
+    set step [expr {max(0.03, $gained / $buffers)}]
+  }
   puts [format "clock balance round %d: target %.3f ns, %d taps padded, %.3f ns a buffer" $round $target \
     [dict size $padded] $step]
+  if {[dict size $gates] > 0} {
+    puts "clock balance round $round: $gate_changes clock gates moved or padded"
+  }
 }
 
 # figures
@@ -203,6 +266,13 @@ dict for {tap pins} $taps {
   lappend all_arrivals {*}$arrivals
   puts [format "clock tap %-40s %5d sinks %.3f to %.3f ns" $tap [llength $pins] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+dict for {gate pins} $gates {
+  set arrivals [clock_arrivals $pins]
+  lappend all_arrivals {*}$arrivals
+  set clock_net [[[$block findInst $gate] findITerm CLK] getNet]
+  puts [format "clock gate %-50s %5d sinks %.3f to %.3f ns, clock from %s" $gate [llength $pins] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [$clock_net getName]]
 }
 puts [format "core clock: insertion %.3f ns, skew %.3f ns over %d sinks" [tcl::mathfunc::max {*}$all_arrivals] \
   [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}] [llength $all_arrivals]]

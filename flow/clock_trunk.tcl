@@ -47,6 +47,88 @@ set tile_rows [expr {int(ceil(($stack_south - [$core yMin]) / (350.0 * $micron))
 set band_count [expr {int(ceil(([$core yMax] - $stack_south) / (300.0 * $micron)))}]
 set segment_count [expr {int(ceil(($stack_east - [$core xMin]) / (420.0 * $micron)))}]
 
+proc clock_zone {x y geometry} {
+  dict with geometry {
+    if {$y < $stack_south} {
+      set column [expr {min($tile_columns - 1, ($x - $core_west) * $tile_columns / $field_width)}]
+      set row [expr {min($tile_rows - 1, ($y - $core_south) * $tile_rows / ($stack_south - $core_south))}]
+      return field_${column}_$row
+    }
+    if {$x >= $stack_east} {
+      set band [expr {min($band_count - 1, ($y - $stack_south) * $band_count / ($core_north - $stack_south))}]
+      return east_$band
+    }
+    set nearest 0
+    for {set index 1} {$index < [llength $channels]} {incr index} {
+      if {abs($y - [lindex $channels $index]) < abs($y - [lindex $channels $nearest])} {
+        set nearest $index
+      }
+    }
+    set segment [expr {min($segment_count - 1, ($x - $core_west) * $segment_count / ($stack_east - $core_west))}]
+    return channel_${nearest}_$segment
+  }
+}
+set geometry [dict create core_west [$core xMin] core_south [$core yMin] core_north [$core yMax] \
+  stack_south $stack_south stack_east $stack_east channels $channels field_width $field_width \
+  tile_columns $tile_columns tile_rows $tile_rows band_count $band_count segment_count $segment_count]
+
+# clock gates by zone
+# Each clock gate of the RTL is copied into every zone that holds its registers, and each copy takes the registers of
+# its zone. A copy joins its zone like a sink, but is fed from ahead of the tap, where the balance step adds its delay.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set gate_zone [dict create]
+set gate_nets {}
+if {[info exists ::env(CLOCK_GATE_ZONES)] && $::env(CLOCK_GATE_ZONES)} {
+  set gates {}
+  foreach iterm [$root_net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $gate_master} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set by_zone [dict create]
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend by_zone [clock_zone $x $y $geometry] $iterm
+      }
+    }
+    set first 1
+    dict for {zone iterms} $by_zone {
+      if {$first} {
+        set copy $gate
+        set net [$output getNet]
+        set first 0
+      } else {
+        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$zone"]
+        set net [odb::dbNet_create $block "[$gate getName]_${zone}_out"]
+        $net setSigType CLOCK
+        foreach pin {GATE SCE CLK} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $copy setPlacementStatus PLACED
+      dict set gate_zone [$copy findITerm CLK] $zone
+      lappend gate_nets [$net getName]
+      puts [format "clock gate %-50s %5d sinks in %s" [$copy getName] [llength $iterms] $zone]
+    }
+  }
+}
+
 set zones {}
 set branches {}
 foreach iterm [$root_net getITerms] {
@@ -57,25 +139,12 @@ foreach iterm [$root_net getITerms] {
     lappend branches $iterm
     continue
   }
-  lassign [$iterm getAvgXY] found x y
-  if {$y < $stack_south} {
-    set column [expr {min($tile_columns - 1, ($x - [$core xMin]) * $tile_columns / $field_width)}]
-    set row [expr {min($tile_rows - 1, ($y - [$core yMin]) * $tile_rows / ($stack_south - [$core yMin]))}]
-    set zone field_${column}_$row
-  } elseif {$x >= $stack_east} {
-    set band [expr {min($band_count - 1, ($y - $stack_south) * $band_count / ([$core yMax] - $stack_south))}]
-    set zone east_$band
-  } else {
-    set nearest 0
-    for {set index 1} {$index < [llength $channels]} {incr index} {
-      if {abs($y - [lindex $channels $index]) < abs($y - [lindex $channels $nearest])} {
-        set nearest $index
-      }
-    }
-    set segment [expr {min($segment_count - 1, ($x - [$core xMin]) * $segment_count / ($stack_east - [$core xMin]))}]
-    set zone channel_${nearest}_$segment
+  if {[dict exists $gate_zone $iterm]} {
+    dict lappend zones [dict get $gate_zone $iterm] $iterm
+    continue
   }
-  dict lappend zones $zone $iterm
+  lassign [$iterm getAvgXY] found x y
+  dict lappend zones [clock_zone $x $y $geometry] $iterm
 }
 
 # trunk lines
@@ -181,13 +250,25 @@ dict for {zone point} $taps {
     set input [lindex $reach end 2]
   }
   lappend nodes {*}$feed
-  set tap [new_buffer $tap_master clock_tap_$zone $x $y $input]
+  set sinks {}
   foreach iterm [dict get $zones $zone] {
+    if {[dict exists $gate_zone $iterm]} {
+      $iterm disconnect
+      $iterm connect $input
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set tap [new_buffer $tap_master clock_tap_$zone $x $y $input]
+  foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $tap
   }
   lappend tap_nets [$tap getName]
-  puts [format "clock tap %-14s %5d sinks at %8.2f %8.2f" $zone [llength [dict get $zones $zone]] \
+  puts [format "clock tap %-14s %5d sinks at %8.2f %8.2f" $zone [llength $sinks] \
     [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
 }
 
@@ -217,7 +298,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {[info exists ::env(CLOCK_TREE_BUFFERS)]} {
+  set tree_buffers $::env(CLOCK_TREE_BUFFERS)
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list $tree_buffers \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets [concat $tap_nets $side_nets]]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets [concat $tap_nets $side_nets $gate_nets]]
+if {[info exists ::env(CLOCK_TREE_DUMMY_LOADS)] && !$::env(CLOCK_TREE_DUMMY_LOADS)} {
+  lappend ::env(CTS_ARGS) -dont_use_dummy_load
+}
 puts "clock trunk: [llength $south_line] south and [llength $east_line] east nodes, [llength $tap_nets] taps"

@@ -22,6 +22,17 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macr
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
 export CORNERS = slow fast
 
+# release 2.0
+# The low_power variants build the copy of the sources with clock gates, and the tree's hook splits each gate by tap
+# zone and balances it with the taps.
+ifneq ($(filter low_power%,$(FLOW_VARIANT)),)
+LOW_POWER_RTL = $(PROJECT_DIR)/build/low_power/src/rtl
+export VERILOG_FILES = $(LOW_POWER_RTL)/meilen_bd.sv $(filter-out %/meilen_bd.sv,$(wildcard $(LOW_POWER_RTL)/*.sv))
+export CLOCK_GATE_ZONES = 1
+export CLOCK_TREE_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_TREE_DUMMY_LOADS ?= 0
+endif
+
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1

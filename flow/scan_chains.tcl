@@ -37,6 +37,11 @@ foreach inst [$block getInsts] {
   }
   set clock_net [[$inst findITerm CLK] getNet]
   set driver [$clock_net getFirstOutput]
+  # a flop behind a clock gate shifts on the gate's own clock, which the gate passes in shift
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set clock_net [[[$driver getInst] findITerm CLK] getNet]
+    set driver [$clock_net getFirstOutput]
+  }
   set falling [expr {$driver ne "NULL" && [string match "sg13g2_inv*" [[[$driver getInst] getMaster] getName]]}]
   lassign [[$inst findITerm CLK] getAvgXY] found x y
   lappend flops [list $inst [$clock_net getName] $falling $x $y]

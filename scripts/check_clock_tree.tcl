@@ -36,8 +36,9 @@ if {![info exists ::env(CLOCK_CORNER)]} {
   }
 
   # table of figures
-  set names {sinks insertion_max insertion_min skew macro_lead port_spread}
-  puts [format "%-18s %6s %10s %10s %8s %11s %12s" corner sinks "insert ns" "least ns" "skew ns" "macro ns" "smp port ns"]
+  set names {sinks gated insertion_max insertion_min skew macro_lead port_spread}
+  puts [format "%-18s %6s %6s %10s %10s %8s %11s %12s" corner sinks gated "insert ns" "least ns" "skew ns" "macro ns" \
+    "smp port ns"]
   set failures 0
   foreach corner $corners {
     set figures [dict get $results $corner]
@@ -51,7 +52,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
         set complete 0
       }
     }
-    puts [format "%-18s %6s %10s %10s %8s %11s %12s" {*}$row]
+    puts [format "%-18s %6s %6s %10s %10s %8s %11s %12s" {*}$row]
     if {!$complete || [dict get $figures status] != 0} {
       puts "FAIL: $corner did not give every figure, see [file join $::env(CLOCK_WORK) $corner.log]"
       incr failures
@@ -168,8 +169,7 @@ foreach clock [all_clocks] {
 }
 
 # core clock sinks
-# A macro's A_BIST_CLK is on the A_CLK net, so only A_CLK stands for it. The design has no clock gates, which would
-# be listed here too.
+# A macro's A_BIST_CLK is on the A_CLK net, so only A_CLK stands for it.
 set sinks [dict create]
 # The timer also lists registers of other clocks under core_clk, so each pin's own clocks are asked.
 foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -184,12 +184,53 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 dict for {divider clock} $dividers {
   puts [format "figure divider_%s %.3f %s" $clock [arrival [get_pins $divider]] $divider]
 }
+
+# registers behind clock gates
+# Each gate's registers are found through the buffers below its output, and every one must be among the sinks above
+# with its own arrival, so that insertion and skew count them.
+proc gated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set output [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[gated_registers $output]
+      }
+    } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+      lappend found "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+    } else {
+      puts "FAIL: [$inst getName]/[[$iterm getMTerm] getName] hangs on a gated clock and is no register clock pin"
+      exit 1
+    }
+  }
+  return $found
+}
+set gate_count 0
+set gated_count 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match *lgcp* [[$inst getMaster] getName]]} {
-    puts "FAIL: [$inst getName] is a clock gate, which this check does not count"
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  set registers [gated_registers [[$inst findITerm GCLK] getNet]]
+  if {[llength $registers] == 0} {
+    puts "FAIL: clock gate [$inst getName] drives no register"
     exit 1
   }
+  foreach pin $registers {
+    if {![dict exists $sinks $pin]} {
+      puts "FAIL: $pin behind clock gate [$inst getName] has no core_clk arrival"
+      exit 1
+    }
+  }
+  incr gated_count [llength $registers]
 }
+puts "figure gated $gated_count behind $gate_count clock gates"
 set macro_clocks {}
 set macro_inst [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
