@@ -82,3 +82,5 @@ scan-shift bist-netlist xprop-netlist latency:
 
 include scripts/views.mk
 include eco/eco.mk
+include power/power.mk
+include power/low_power.mk

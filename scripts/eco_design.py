@@ -1,16 +1,28 @@
 """Write the design description of a patched copy, its paths taken from the project root."""
 
+import argparse
 import json
 import sys
 
-source, root = sys.argv[1], sys.argv[2].rstrip("/")
+parser = argparse.ArgumentParser()
+parser.add_argument("source")
+parser.add_argument("root", nargs="?", default="")
+# a copy made from another copy names that one's folder in every path
+parser.add_argument("--strip", default="")
+arguments = parser.parse_args()
+root = arguments.root.rstrip("/")
+strip = arguments.strip.rstrip("/")
 
 
 def moved(path):
-    return f"{root}/{path}"
+    if strip:
+        if not path.startswith(strip + "/"):
+            sys.exit(f"eco_design.py: {path} is not under {strip}")
+        path = path[len(strip) + 1:]
+    return f"{root}/{path}" if root else path
 
 
-with open(source) as handle:
+with open(arguments.source) as handle:
     design = json.load(handle)
 
 design["files"] = [moved(path) for path in design["files"]]

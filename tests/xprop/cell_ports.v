@@ -18,6 +18,15 @@ module sg13g2_mux2_2 (
 endmodule
 
 (* blackbox *)
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input GATE,
+  input CLK,
+  input SCE
+);
+endmodule
+
+(* blackbox *)
 module RM_IHPSG13_1P_256x64_c2_bm_bist (
   input A_CLK,
   input A_MEN,

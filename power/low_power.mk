@@ -1,0 +1,64 @@
+# release 2.0: release 1.2's function with clock gates, laid out afresh in the low_power variant
+# The variant synthesizes the copy that make lp-src writes, and flow/config.mk splits and balances its clock gates by
+# tap zone. The timing ECO and the seal ring follow as for release 1.1, into low_power_eco.
+LP_VARIANT = low_power
+LP_ECO_VARIANT = low_power_eco
+LP_FLOW = FLOW_VARIANT=$(LP_VARIANT)
+LP_ECO = ECO_FROM=$(LP_VARIANT) ECO_VARIANT=$(LP_ECO_VARIANT)
+LP_PLACE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(LP_VARIANT)
+LP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(LP_ECO_VARIANT)
+LP_CONFIG = signoff/meilen_bd_low_power.toml
+LP_SIGNOFF_OUT = build/signoff/low_power
+LP_CHECK_WORK = build/checks/low_power
+
+.PHONY: low-power-place low-power-route low-power-chip low-power-signoff low-power-checks lp-signoff-run lp-bench \
+	lp-ci-flow clock-tree-gate-bad
+
+low-power-place: lp-src
+	$(MAKE) --no-print-directory place $(LP_FLOW)
+
+low-power-route: lp-src
+	$(MAKE) --no-print-directory route $(LP_FLOW)
+
+low-power-chip: low-power-route
+	$(MAKE) --no-print-directory eco $(LP_ECO)
+	$(MAKE) --no-print-directory chip FLOW_VARIANT=$(LP_ECO_VARIANT) $(LP_ECO)
+
+# whole build of release 2.0 and its checks, in the manner of make signoff
+LP_CHECKS = pin-list lp-signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
+	check-floorplan views checkout-unchanged
+LP_ENV = FINAL_RESULTS=$(LP_RESULTS) FINAL_ODB=$(LP_RESULTS)/6_final.odb CTS_ODB=$(LP_RESULTS)/6_final.odb \
+	PLACED_ODB=$(LP_RESULTS)/6_final.odb FLOORPLAN_REGION_ODB=$(LP_PLACE_RESULTS)/3_place.odb \
+	SIGNOFF_OUT=$(LP_SIGNOFF_OUT) CLOCK_SPEF_DIR=$(CURDIR)/$(LP_SIGNOFF_OUT)/parasitics \
+	MACRO_SPEF=$(CURDIR)/$(LP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef IR_DIR=$(LP_SIGNOFF_OUT)/ir \
+	DENSITY_PICTURES=build/pictures/$(LP_VARIANT) NETLIST=$(LP_RESULTS)/6_final.v \
+	SCAN_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/meilen_bd/$(LP_VARIANT)/4_1_cts.log CHECK_WORK=$(LP_CHECK_WORK) \
+	VIEWS_WORK=build/views/$(LP_VARIANT) TB_BUILD=$(CURDIR)/build/tb/$(LP_VARIANT) DESIGN_JSON=$(LP_SRC)/design.json
+
+low-power-signoff:
+	$(MAKE) --no-print-directory checkout-status CHECK_WORK=$(LP_CHECK_WORK)
+	$(MAKE) --no-print-directory low-power-chip
+	$(MAKE) --no-print-directory low-power-checks
+
+low-power-checks:
+	$(LP_ENV) bash scripts/run_checks.sh $(LP_CHECKS)
+
+lp-signoff-run:
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_THREADS) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_RECORD)
+
+# the sources alone, and the variant through global placement, as CI runs them
+lp-bench: lp-src
+	signoff run $(LP_CONFIG) --only lock,design,bench --out build/signoff/low_power_bench
+
+lp-ci-flow: low-power-place
+	$(MAKE) --no-print-directory flow-checks check-floorplan $(LP_FLOW)
+	signoff run $(LP_CONFIG) --early $(LP_PLACE_RESULTS)/3_place.odb --out build/signoff/low_power_early
+
+# a clock gate whose registers sit behind four delay cells must break the insertion limit
+clock-tree-gate-bad: sram-views
+	mkdir -p $(LP_CHECK_WORK)
+	! $(CLOCK_ENV) CLOCK_ODB=$(LP_RESULTS)/6_final.odb CLOCK_WORK=$(LP_CHECK_WORK)/clock_tree_bad \
+		CLOCK_SPEF_DIR=$(CURDIR)/$(LP_SIGNOFF_OUT)/parasitics CLOCK_CASE=tests/cases/clock_tree_late_gate.tcl \
+		tclsh scripts/check_clock_tree.tcl > $(LP_CHECK_WORK)/clock_tree_bad.log 2>&1
+	cat $(LP_CHECK_WORK)/clock_tree_bad.log
+	grep -q "^FAIL: slow_1p08V_125C insertion delay" $(LP_CHECK_WORK)/clock_tree_bad.log
