@@ -27,8 +27,9 @@ low-power-chip: low-power-route
 # whole build of release 2.0 and its checks, in the manner of make signoff
 LP_CHECKS = pin-list lp-signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
 	check-floorplan views checkout-unchanged
-LP_ENV = FINAL_RESULTS=$(LP_RESULTS) FINAL_ODB=$(LP_RESULTS)/6_final.odb CTS_ODB=$(LP_RESULTS)/6_final.odb \
-	PLACED_ODB=$(LP_RESULTS)/6_final.odb FLOORPLAN_REGION_ODB=$(LP_PLACE_RESULTS)/3_place.odb \
+# The floorplan check reads the variant's placed database, as for release 1.1.
+LP_ENV = FLOW_VARIANT=$(LP_VARIANT) FINAL_RESULTS=$(LP_RESULTS) FINAL_ODB=$(LP_RESULTS)/6_final.odb \
+	CTS_ODB=$(LP_RESULTS)/6_final.odb FLOORPLAN_REGION_ODB=$(LP_PLACE_RESULTS)/3_place.odb \
 	SIGNOFF_OUT=$(LP_SIGNOFF_OUT) CLOCK_SPEF_DIR=$(CURDIR)/$(LP_SIGNOFF_OUT)/parasitics \
 	MACRO_SPEF=$(CURDIR)/$(LP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef IR_DIR=$(LP_SIGNOFF_OUT)/ir \
 	DENSITY_PICTURES=build/pictures/$(LP_VARIANT) NETLIST=$(LP_RESULTS)/6_final.v \
