@@ -19,7 +19,7 @@ nets that release 1.1 already has.
      - ``req_sync`` and ``req_seen_q`` of the register file, ``req_write``,
        ``req_addr`` and ``req_data[2]`` of the SPI holding registers
    * - Register ``skip_empty`` and its next state
-     - ``u_core/u_regs/skip_empty$_DFFE_PN0P_`` (dfrbpq_1, the name that
+     - ``u_core/u_regs/skip_empty$_DFFE_PN0P_`` (sdfrbpq_1 on scan chain 1, the name that
        synthesis gives the RTL's register), mux2
      - The least loaded clock leaf within 40 um of ``rd_data[2]``, and the
        reset of the register on it
