@@ -25,8 +25,9 @@ low-power-chip: low-power-route
 	$(MAKE) --no-print-directory chip FLOW_VARIANT=$(LP_ECO_VARIANT) $(LP_ECO)
 
 # whole build of release 2.0 and its checks, in the manner of make signoff
-LP_CHECKS = pin-list lp-signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
-	check-floorplan views checkout-unchanged
+LP_CHECKS = pin-list lp-signoff-run scan-shift bist-netlist xprop-netlist clock-tree clock-tree-gate-bad macro-pins \
+	current-density lp-corner-fast lp-corner-slow lp-corner-power lp-corner-power-bad latency check-floorplan views \
+	checkout-unchanged
 # The floorplan check reads the variant's placed database, as for release 1.1.
 LP_ENV = FLOW_VARIANT=$(LP_VARIANT) FINAL_RESULTS=$(LP_RESULTS) FINAL_ODB=$(LP_RESULTS)/6_final.odb \
 	CTS_ODB=$(LP_RESULTS)/6_final.odb FLOORPLAN_REGION_ODB=$(LP_PLACE_RESULTS)/3_place.odb \
@@ -63,3 +64,28 @@ clock-tree-gate-bad: sram-views
 		tclsh scripts/check_clock_tree.tcl > $(LP_CHECK_WORK)/clock_tree_bad.log 2>&1
 	cat $(LP_CHECK_WORK)/clock_tree_bad.log
 	grep -q "^FAIL: slow_1p08V_125C insertion delay" $(LP_CHECK_WORK)/clock_tree_bad.log
+
+# power at the fast and slow corners, with IR drop and current density at each corner's own power
+# The current density check scales each corner's currents by 1.25 as at the typical corner.
+LP_CORNER = signoff run signoff/meilen_bd_low_power_corner.toml -j 4 --only power,ir -D power_corner=$(1) \
+	--out build/signoff/low_power_$(1)
+LP_CORNER_DENSITY = $(DENSITY_ENV) DENSITY_IR=build/signoff/low_power_$(1)/ir DENSITY_ODB=$(LP_RESULTS)/6_final.odb \
+	DENSITY_SUPPLY_VOLTS=$(2) DENSITY_PICTURES=build/pictures/$(LP_VARIANT)/$(1) $(DENSITY)
+
+.PHONY: lp-corner-fast lp-corner-slow lp-corner-power lp-corner-power-bad
+
+lp-corner-fast:
+	$(call LP_CORNER,fast_1p32V_m40C)
+	$(call LP_CORNER_DENSITY,fast_1p32V_m40C,1.32)
+
+lp-corner-slow:
+	$(call LP_CORNER,slow_1p08V_125C)
+	$(call LP_CORNER_DENSITY,slow_1p08V_125C,1.08)
+
+# IR drop and current density run at both corners, so a corner above 1.25 times the typical power is covered too
+lp-corner-power:
+	python3 scripts/corner_power.py $(LP_SIGNOFF_OUT)/report.json build/signoff/low_power_fast_1p32V_m40C/report.json \
+		build/signoff/low_power_slow_1p08V_125C/report.json
+
+lp-corner-power-bad:
+	! python3 scripts/corner_power.py $(LP_SIGNOFF_OUT)/report.json tests/cases/corner_power_missing.json
