@@ -85,3 +85,4 @@ include scripts/views.mk
 include eco/eco.mk
 include power/power.mk
 include power/low_power.mk
+include power/breakdown.mk

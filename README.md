@@ -135,6 +135,7 @@ figures are committed, as `SIGNOFF_RECORD=--record` does for the figures.
 | `make unit-image`, `make route-image`, `make record-pictures` | the layout pictures in `build/pictures`, and their copy into `runs/` |
 | `make eco-bench` | sign-off's lock, design and bench checks of the release 1.2 configuration on the patched copy |
 | `make eco-paths`, `make eco-image` | the worst paths through the ECO's cells, on its sign-off parasitics, and pictures of the changed regions |
+| `make power-breakdown`, `make power-breakdown-bad` | power at the workload by group, by unit and for the clock gating candidates, from sign-off's power check inputs in `POWER_SIGNOFF_OUT` (`build/signoff/skip_empty` by default, runs/power_release_1_2.rst), or a changed activity shown failing |
 
 ## Documents
 
