@@ -186,13 +186,14 @@ for {set round 1} {$round <= 5} {incr round} {
       }
       set output_pin [$inst findITerm GCLK]
       set load [$output_pin getNet]
-      set input [odb::dbNet_create $block ${gate}_delay_${round}_in]
+      set plain [string map {\\ "" \[ _ \] _} $gate]
+      set input [odb::dbNet_create $block ${plain}_delay_${round}_in]
       $input setSigType CLOCK
       $output_pin disconnect
       $output_pin connect $input
       lassign [$inst getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
-        set name ${gate}_delay_${round}_$index
+        set name ${plain}_delay_${round}_$index
         set buffer [odb::dbInst_create $block $delay_master $name]
         if {$index == $count - 1} {
           set output $load

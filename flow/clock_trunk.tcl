@@ -94,24 +94,27 @@ if {[info exists ::env(CLOCK_GATE_ZONES)] && $::env(CLOCK_GATE_ZONES)} {
         dict lappend by_zone [clock_zone $x $y $geometry] $iterm
       }
     }
+    # The tree builder finds no net whose name holds an escaped bracket, so every gated net gets a plain name.
+    set plain [string map {\\ "" \[ _ \] _} [$gate getName]]
+    set rtl_net [$output getNet]
     set first 1
     dict for {zone iterms} $by_zone {
       if {$first} {
         set copy $gate
-        set net [$output getNet]
         set first 0
       } else {
-        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$zone"]
-        set net [odb::dbNet_create $block "[$gate getName]_${zone}_out"]
-        $net setSigType CLOCK
+        set copy [odb::dbInst_create $block $gate_master "${plain}_$zone"]
         foreach pin {GATE SCE CLK} {
           [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        [$copy findITerm GCLK] connect $net
-        foreach iterm $iterms {
-          $iterm disconnect
-          $iterm connect $net
-        }
+      }
+      set net [odb::dbNet_create $block "${plain}_${zone}_out"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] disconnect
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
       }
       set sum_x 0
       set sum_y 0
@@ -125,6 +128,9 @@ if {[info exists ::env(CLOCK_GATE_ZONES)] && $::env(CLOCK_GATE_ZONES)} {
       dict set gate_zone [$copy findITerm CLK] $zone
       lappend gate_nets [$net getName]
       puts [format "clock gate %-50s %5d sinks in %s" [$copy getName] [llength $iterms] $zone]
+    }
+    if {[llength [$rtl_net getITerms]] == 0 && [llength [$rtl_net getBTerms]] == 0} {
+      odb::dbNet_destroy $rtl_net
     }
   }
 }
