@@ -204,3 +204,113 @@ Where that test or run does not exist yet, the last column says so.
        document states, so software repeats it.
      - Release 1.2 bench run ``skip_empty``: writes of 0xFFF8, 0xFFFC,
        0x0006 and 0x0002, and a BIST with the bit set, each read back.
+   * - DR-20
+     - Release 2.0, clock gate stage. ``sg13g2_slgcp_1`` takes 0.32 to 0.35 ns
+       from CLK to GCLK at the slow corner with 0.27 ns output slew, about
+       0.4 ns more than a buffer path. Sinks arrive at 2.828 to 3.287 ns, so
+       a gated register later than 3.10 ns breaks the 3.5 ns insertion limit
+       and one later than 3.03 ns the 0.6 ns skew limit. The balance step
+       stopped at a gate's clock pin and the clock-tree check failed on any
+       gate cell, so neither would see it. At the fast corner the gate's
+       stage (0.15 ns) lands between chain neighbours, where scan-shift hold
+       has 0.016 ns.
+     - serious
+     - A gate copy in each tap zone, fed ahead of the tap's delay buffers,
+       early copies padded behind the gate and late ones moved one trunk
+       buffer up. A zone of gated registers only gets no tap. The balance
+       step and the clock-tree check count the registers behind each gate.
+     - The clock-tree check at three corners over every register behind a
+       gate, and ``clock-tree-gate-bad`` (a gate behind four delay cells).
+       Sign-off's scan-shift hold at the fast corner. Gate-level scan shift
+       through every chain of the final netlist.
+   * - DR-21
+     - Release 2.0, power budget. Gating the delay line, the BIST controller
+       and the SPI registers alone bounds the saving at about 3.6 mW of the
+       8.8 mW needed. The BIST capture registers load every cycle, and the
+       SPI registers already stop between frames.
+     - serious
+     - The power breakdown of release 1.2 by group, unit and enable duty
+       came first. It showed 31.4 mW in the tree builder's ``buf_16``
+       buffers and 1.0 mW in its dummy loads, so the tree is built from
+       ``buf_8`` without dummy loads, and the BIST capture registers, the
+       adder tree stages, the configuration and read registers and the
+       counters are gated in the RTL patch.
+     - The power breakdown record, the power estimates of the trial tree
+       databases, and sign-off's ``power_mw`` on the release 2.0 layout
+       against the 80.0 mW goal.
+   * - DR-22
+     - Release 2.0, trunk sizing. Going from ``buf_16`` to ``buf_8`` on about
+       14 trunk stages adds about 0.028 ns a stage, 0.39 ns in all against
+       0.213 ns of insertion margin, for about 0.24 mW.
+     - serious
+     - The trunk keeps its ``buf_16`` repeaters. Only the tree builder's
+       buffers below the taps and gates change.
+     - The clock-tree check at three corners.
+   * - DR-23
+     - Release 2.0, cluster-maximum loop. Gating ``best_q`` would make the
+       26-bit compare a gate enable, which loses the subtree delay below the
+       gate from its period. No recorded slack shows that it fits.
+     - minor
+     - Not gated.
+     - Sign-off's gating slack at the slow corner, and the worst path report
+       of the placed design.
+   * - DR-24
+     - Release 2.0, workload duty. The correlator's gates are open in 0.411
+       of the workload's cycles, which is 56.5 Msps at 137.5 MHz, while the
+       required sustained rate of 100 Msps needs ``shift`` in 0.727 of them.
+       Gated, the power depends on the sample rate, so a figure from a run
+       that is partly idle understates the power at the sustained rate,
+       which sets the IR drop and current density bars.
+     - serious
+     - The 0.411 is the average over the whole workload run, whose activity
+       sign-off counts from reset to the end of the drain, and the stimulus
+       is valid in every sample within its saturated interval. The
+       specification gives both duties, and the power estimate of the
+       release 2.0 tree database is repeated with the correlator's gates at
+       0.727. IR drop and current density of release 2.0 at 1.25 times must
+       hold for the higher of the two figures.
+     - ``make power-estimate`` with the sustained duties on run 17's tree
+       database, and sign-off's ``ir`` check with the own current density
+       check on the release 2.0 layout (runs record of release 2.0).
+   * - DR-25
+     - Release 2.0. The correlator zones are thought to be the latest, so a
+       gate copy there, 0.2 ns slower than a tap buffer, would put its
+       registers at about 3.53 to 3.57 ns, over the 3.5 ns insertion limit.
+       The trial that set the tree's figures had two gates, not 18 with
+       their zone copies.
+     - serious
+     - The latest taps are the upper channel zones. The correlator's field
+       zones carry 8 to 14 delay buffers of about 0.1 ns in release 1.1, so
+       their copies are early and take delay buffers behind the gate. A
+       late copy moves up the trunk, as DR-20 says. The trial with all 18
+       gates and their 45 copies was built before routing.
+     - Run 17's tree step (estimated insertion 3.349 ns, skew 0.401 ns over
+       4,758 sinks, every copy between 3.10 and 3.29 ns), and the clock-tree
+       check at three corners on the final layout.
+   * - DR-26
+     - Release 2.0, saving bounds. Each bound counts the register's whole
+       share of the release 1.2 tree, with the dummy loads that release 2.0
+       drops, the trunk and taps that keep running above a gate and the
+       ``buf_16`` buffers that the new tree replaces. On the new tree the
+       six groups bound about 8.9 mW, not 17.2 mW, and the read registers'
+       bound is missing.
+     - minor
+     - The bounds stand as upper bounds of release 1.2's tree only. The
+       plan rests on the power estimates of the trial tree databases, which
+       count both measures together, and on sign-off's figure.
+     - The power estimates of runs 17 to 17c in the runs record, and
+       sign-off's ``power_mw`` on the release 2.0 layout.
+   * - DR-27
+     - Release 2.0, reset in the gate enables. The enables are high while
+       the core reset is asserted, and the core reset asserts without
+       regard to the clock, so a gate's latch can see its enable change
+       near a rising edge and pass a short clock pulse.
+     - minor
+     - Every gated register has an asynchronous reset on the same core
+       reset, so a pulse at its assertion meets a register that is being
+       cleared. The release of the reset is synchronous to ``core_clk`` and
+       is timed to each gate's enable like any core path. No change.
+     - Bench run ``resets`` on the release 2.0 copy (a reset from a random
+       state, one in mid-traffic, releases at three phases of the core
+       clock), gate-level simulation on the final netlist from random
+       states, and sign-off's gating checks at the slow and fast corners.

@@ -574,3 +574,165 @@ Current density on every strap, via stack and pad connection must stay under
 70% of the DC limit of the technology LEF at 1.25 times the same power. The
 adder trees need Metal2 to Metal5 tracks, so strap width and pitch over the
 correlator are chosen from the measured current.
+
+Release 2.0
+-----------
+
+Release 2.0 has release 1.2's function, pins and workload and is laid out
+afresh for lower power. Its sources are release 1.2's copy with one more patch
+(``power/low_power.patch``), which changes RTL files and the design's file
+list only and is applied by ``make lp-src``. The goal is sign-off's
+``power_mw`` at the workload of at most 80.0 mW at the typical corner, against
+release 1.2's 87.81 mW. Every other target holds as for release 1.1, on the
+same outline, pad ring, pin order, macro places and 8 scan chains.
+
+Release 1.2's power splits as follows at the workload (run 16, sign-off's own
+power inputs, recomputed cell by cell in the power breakdown record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power
+   * - Tree builder's buffers, all ``sg13g2_buf_16``
+     - 1,094
+     - 31.42 mW
+   * - Tree builder's dummy loads
+     - 447
+     - 1.05 mW
+   * - Trunk, feeders, taps and delay buffers
+     - 346
+     - 3.14 mW
+   * - Register clock pins
+     - 5,102
+     - 25.58 mW
+   * - Registers' data pins and leakage
+     - 5,102
+     - 3.87 mW
+   * - Logic
+     - 153,780
+     - 6.17 mW
+   * - Pads
+     - 114
+     - 14.46 mW
+   * - SRAMs
+     - 7
+     - 2.08 mW
+
+The clock network and the register clock pins take 61.2 mW. Two measures act
+on them. The tree builder's buffers are sized down and its dummy loads are
+dropped, and the register groups that load rarely at the workload are
+clock-gated.
+
+Tree
+~~~~
+
+The flow variant ``low_power`` gives the tree builder ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` instead of a list that ends in ``sg13g2_buf_16``, and no
+dummy loads. The builder then uses ``sg13g2_buf_8`` throughout. The trunk, the
+feeders and the taps keep their ``sg13g2_buf_16`` and ``sg13g2_buf_8``
+repeaters, since trunk sizing is worth under 1 mW and costs more insertion
+delay than the margin allows. On two trial tree databases with the same two
+gates (delay line and BIST capture), the power estimate at the workload fell
+from 75.34 mW to 63.98 mW with this tree (tree builder's buffers 26.99 to
+15.74 mW), and the estimated insertion delay rose from 3.333 ns to 3.373 ns
+with 0.393 ns of skew.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is an ``sg13g2_slgcp_1`` behind the wrapper ``clk_gate``. Its test
+enable is ``scan_en``, so every gate is open in scan shift. Each enable is
+also high while the core reset is asserted, so that a gated register is
+clocked during reset exactly as in release 1.2 in a simulator that starts with
+``rst_n`` low. The enable is the register group's own load condition, so every
+gated register holds the same value as in release 1.2 in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Enable
+     - Flip-flops
+     - Duty at the workload
+     - Bound of the saving
+   * - Correlator delay line
+     - ``shift``
+     - 1,152
+     - 0.411
+     - 7.49 mW
+   * - Adder tree, five stages
+     - ``shift`` delayed by 1 to 5 cycles
+     - 381
+     - 0.411
+     - 2.41 mW
+   * - BIST capture registers
+     - ``check1_q``
+     - 416
+     - 0
+     - 4.93 mW
+   * - Configuration registers
+     - ``write_request``
+     - 39
+     - 0.002
+     - 0.50 mW
+   * - Read address and data
+     - ``read_request``
+     - 23
+     - 0.002
+     - not estimated
+   * - Event counters, one gate each
+     - clear or the counter's event
+     - 144
+     - 0.0075
+     - 1.84 mW
+
+The duties are averages over the workload's whole run, from reset to the end
+of the drain, which is what sign-off's power figure counts. Within the
+saturated interval every sample is valid, and the correlator's gates are open
+in 0.727 of the cycles. The bound of a group is its clock pin power and its
+share of release 1.2's tree, dummy loads included, times the fraction of
+cycles in which its enable is low. These are upper bounds, since the new tree
+costs less per register and the trunk and taps keep running above a gate. The sample FIFO words on
+``smp_clk`` (1.94 mW bound) are not gated, and neither is the cluster-maximum
+loop, whose 26-bit compare would become a gate enable with less than a period
+to settle. The gates add a five-flop pipeline of ``shift`` in the correlator,
+18 gate cells and their copies.
+
+Every enable comes from the core clock domain: a register, the correlator's
+``shift`` (sample valid or restart), or the register file's request taken
+through its synchronizer.
+
+Gates in the tree
+~~~~~~~~~~~~~~~~~
+
+``sg13g2_slgcp_1`` takes 0.32 to 0.35 ns from CLK to GCLK at the slow corner,
+about 0.2 ns more than a tap buffer. A gate serves the registers of one tap
+zone. The tree hook copies each RTL gate into every zone that holds its
+registers, with the same enable and test enable, and feeds the copy from the
+tap's input, ahead of the tap's delay buffers. The tree builder then builds a
+tree below each copy as below each tap. A zone whose registers are all gated
+gets no tap.
+
+The balance step measures each copy's registers like a tap's. An early copy
+gets delay buffers between its output and its tree, where they stop with the
+gate. A copy later than the latest tap takes its clock from the trunk or
+feeder buffer above its node, one buffer per round. The clock-tree check and
+the balance step count every register behind a gate, at the slow, typical and
+fast corners for the check, and the limits are those of release 1.1 (insertion
+at most 3.5 ns, skew at most 0.6 ns).
+
+The gate's clock pin is reached earlier than its registers, so an enable path
+loses the delay of the tree below its gate from its period. Every enable
+starts at a core register within two levels of logic, so it has several ns to
+spare. Sign-off times the gating checks at the slow and fast corners.
+
+Scan
+~~~~
+
+The scan chains are stitched by place, as in release 1.1. A gated flip-flop
+belongs to the core clock domain for ordering, so neighbours behind and ahead
+of a gate need no lockup latch. Both are balanced to the same target, and at
+the fast corner the gate's smaller delay moves their skew. The flow's scan
+shift hold step repairs that at both corners, and sign-off times it.

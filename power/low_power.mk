@@ -89,3 +89,25 @@ lp-corner-power:
 
 lp-corner-power-bad:
 	! python3 scripts/corner_power.py $(LP_SIGNOFF_OUT)/report.json tests/cases/corner_power_missing.json
+
+# power of a placed or tree database at the workload, from release 1.2's sign-off activity
+# The duties are those of the power breakdown of release 1.2, for the enables that its activity does not name.
+ESTIMATE_ODB ?= $(LP_PLACE_RESULTS)/4_cts.odb
+ESTIMATE_SDC ?= $(LP_PLACE_RESULTS)/4_cts.sdc
+ESTIMATE_ACTIVITY ?= build/signoff/skip_empty/activity/activity.tcl
+ESTIMATE_LOG ?= $(LP_CHECK_WORK)/power_estimate.log
+ESTIMATE_DUTIES = *u_line_gate* 0.411 *u_group_gate* 0.411 *u_block_gate* 0.411 *u_fold_gate* 0.411 \
+	*u_square_gate* 0.411 *u_mag_gate* 0.411 *u_capture_gate* 0 *u_config_gate* 0.0019 *u_read_gate* 0.0019 \
+	*u_count_gate* 0.0075
+ESTIMATE_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(call SRAM_VIEW,typ_1p20V_25C)
+
+.PHONY: power-estimate
+
+power-estimate: sram-views
+	mkdir -p $(dir $(ESTIMATE_LOG))
+	ESTIMATE_LIBS="$(ESTIMATE_LIBS)" ESTIMATE_ODB=$(ESTIMATE_ODB) ESTIMATE_SDC=$(ESTIMATE_SDC) \
+		ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) ESTIMATE_DUTIES="$(ESTIMATE_DUTIES)" \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -no_splash -threads 1 -exit \
+		scripts/power_estimate.tcl > $(ESTIMATE_LOG) 2>&1 || { tail $(ESTIMATE_LOG); exit 1; }
+	grep "^estimate group\|^estimate total" $(ESTIMATE_LOG)
