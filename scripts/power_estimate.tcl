@@ -15,6 +15,11 @@ source $::env(ESTIMATE_ACTIVITY)
 set clock_rate [lindex $::so::activity(clk) 0]
 
 # gated trees
+# ESTIMATE_DUTIES pairs a gate name pattern with its enable's duty, where the enable's own activity is not annotated.
+set duties {}
+if {[info exists ::env(ESTIMATE_DUTIES)]} {
+  set duties $::env(ESTIMATE_DUTIES)
+}
 set block [ord::get_db_block]
 proc tree_pins {net} {
   set pins {}
@@ -41,11 +46,17 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
   }
-  set enable [get_pins [string map {\[ \\\[ \] \\\]} [$inst getName]]/GATE]
+  set enable [get_pins [$inst getName]/GATE]
   lassign [get_property $enable activity] rate duty origin
+  foreach {pattern share} $duties {
+    if {[string match $pattern [$inst getName]]} {
+      set duty $share
+      set origin given
+    }
+  }
   set pins [tree_pins [[$inst findITerm GCLK] getNet]]
   foreach pin $pins {
-    set object [get_pins -quiet [string map {\[ \\\[ \] \\\]} $pin]]
+    set object [get_pins -quiet $pin]
     if {$object ne ""} {
       sta::set_power_pin_activity $object [expr {$clock_rate * $duty}] 0.5
       incr gated_pins
