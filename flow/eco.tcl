@@ -500,19 +500,93 @@ proc functional_setup_slack {} {
   functional 0
   return $slack
 }
+# With ECO_SLEW_ROUNDS, pins over their slew limit also start a round, which repeats the slew repair and keeps the
+# setup repair from removing its buffers. In run 17 the round's setup repair removed the buffer on an SRAM's A_MEN
+# net, which then reached the macro at 0.72 ns against its 0.595 ns limit.
+set slew_rounds [expr {[info exists ::env(ECO_SLEW_ROUNDS)] && $::env(ECO_SLEW_ROUNDS)}]
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 5
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]
+        && ![string match sg13g2_IOPad* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+# A pin over its slew limit has its driver sized up one drive, and so has the driver of each of that cell's inputs whose
+# slew is over 0.5 ns. In run 17 a placement buffer (buf_2) drove 1 mm of wire into the NOR that enables an SRAM, whose
+# output slew followed its input's.
+proc next_drive {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_.*_)(\d+)$} $master -> stem drive]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    set candidate [get_lib_cells -quiet */$stem$larger]
+    if {$larger > $drive && $candidate ne "" && ![get_property [lindex $candidate 0] dont_use]} {
+      return $stem$larger
+    }
+  }
+  return ""
+}
+proc size_slew_violators {} {
+  set sized {}
+  foreach name [slew_violators] {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set cells [list $cell]
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $input slew_max] > 0.5} {
+          foreach upstream [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+            lappend cells [get_cells -of_objects $upstream]
+          }
+        }
+      }
+      foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        set larger [next_drive $inst]
+        if {$larger ne "" && [get_full_name $cell] ni $sized} {
+          puts "eco: [get_full_name $cell] [[$inst getMaster] getName] to $larger for the slew at $name"
+          replace_cell $cell $larger
+          lappend sized [get_full_name $cell]
+        }
+      }
+    }
+  }
+  return [llength $sized]
+}
 for {set round 1} {$round <= 2} {incr round} {
   set setup [functional_setup_slack]
   set over [dict size [capacitance_violators]]
-  if {$setup >= $round_margin / 2 && $over == 0} {
+  set slewed [expr {$slew_rounds ? [llength [slew_violators]] : 0}]
+  if {$setup >= $round_margin / 2 && $over == 0 && $slewed == 0} {
     break
   }
   puts [format "eco round %d: slow setup %.3f ns, %d pins over their capacitance limit" $round $setup $over]
+  if {$slew_rounds} {
+    puts "eco round $round: [join [slew_violators]] over their slew limit"
+  }
   remove_fillers
   global_route -start_incremental
   set before [instance_state]
+  if {$slew_rounds} {
+    size_slew_violators
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    set_case_analysis 0 [get_ports test_mode]
+  }
   size_capacitance_violators
   functional 1
-  repair_timing -setup -setup_margin $round_margin -skip_buffering -verbose
+  if {$slew_rounds} {
+    repair_timing -setup -setup_margin $round_margin -skip_buffering -skip_buffer_removal -verbose
+  } else {
+    repair_timing -setup -setup_margin $round_margin -skip_buffering -verbose
+  }
   functional 0
   repair_timing -hold -hold_margin $hold_margin -verbose
   legalize_changes $before
