@@ -517,9 +517,9 @@ proc slew_violators {} {
   }
   return [lsort -unique $pins]
 }
-# A pin over its slew limit has its driver sized up one drive, and so has the driver of each of that cell's inputs whose
-# slew is over 0.5 ns. In run 17 a placement buffer (buf_2) drove 1 mm of wire into the NOR that enables an SRAM, whose
-# output slew followed its input's.
+# A pin over its slew limit has its driver sized up one drive, and the driver of each of that cell's inputs whose slew
+# is over 0.5 ns up to eight times its drive. In run 17 a placement buffer (buf_2) drove 1 mm of wire into the NOR that
+# enables an SRAM, whose output slew followed its input's.
 proc next_drive {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(sg13g2_.*_)(\d+)$} $master -> stem drive]} {
@@ -550,6 +550,16 @@ proc size_slew_violators {} {
       foreach cell $cells {
         set inst [sta::sta_to_db_inst $cell]
         set larger [next_drive $inst]
+        if {$cell ne [lindex $cells 0] && $larger ne ""} {
+          regexp {(\d+)$} $larger -> drive
+          foreach step {4 8 16} {
+            set candidate [regsub {\d+$} $larger $step]
+            if {$step > $drive && $step <= 8 * [regexp -inline {\d+$} [[$inst getMaster] getName]]
+                && [get_lib_cells -quiet */$candidate] ne ""} {
+              set larger $candidate
+            }
+          }
+        }
         if {$larger ne "" && [get_full_name $cell] ni $sized} {
           puts "eco: [get_full_name $cell] [[$inst getMaster] getName] to $larger for the slew at $name"
           replace_cell $cell $larger
