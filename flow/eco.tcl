@@ -517,6 +517,7 @@ proc slew_violators {} {
   }
   return [lsort -unique $pins]
 }
+
 # A pin over its slew limit has its driver sized up one drive, and the driver of each of that cell's inputs whose slew
 # is over 0.5 ns up to eight times its drive. In run 17 a placement buffer (buf_2) drove 1 mm of wire into the NOR that
 # enables an SRAM, whose output slew followed its input's.
