@@ -186,7 +186,7 @@ for {set round 1} {$round <= 5} {incr round} {
       }
       set output_pin [$inst findITerm GCLK]
       set load [$output_pin getNet]
-      set plain [string map {\\ "" \[ _ \] _} $gate]
+      set plain [string map {\\ "" \[ _ \] _ . _} $gate]
       set input [odb::dbNet_create $block ${plain}_delay_${round}_in]
       $input setSigType CLOCK
       $output_pin disconnect

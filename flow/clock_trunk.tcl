@@ -94,8 +94,9 @@ if {[info exists ::env(CLOCK_GATE_ZONES)] && $::env(CLOCK_GATE_ZONES)} {
         dict lappend by_zone [clock_zone $x $y $geometry] $iterm
       }
     }
-    # The tree builder finds no net whose name holds an escaped bracket, so every gated net gets a plain name.
-    set plain [string map {\\ "" \[ _ \] _} [$gate getName]]
+    # The tree builder finds no net whose name holds an escaped bracket, and a dot reads as a divider in the parasitics,
+    # so every gated net gets a plain name.
+    set plain [string map {\\ "" \[ _ \] _ . _} [$gate getName]]
     set rtl_net [$output getNet]
     set first 1
     dict for {zone iterms} $by_zone {

@@ -12,7 +12,7 @@ LP_SIGNOFF_OUT = build/signoff/low_power
 LP_CHECK_WORK = build/checks/low_power
 
 .PHONY: low-power-place low-power-route low-power-chip low-power-signoff low-power-checks lp-signoff-run lp-bench \
-	lp-ci-flow clock-tree-gate-bad
+	lp-ci-flow clock-tree-gate-bad scan-shift-gate-bad
 
 low-power-place: lp-src
 	$(MAKE) --no-print-directory place $(LP_FLOW)
@@ -25,9 +25,9 @@ low-power-chip: low-power-route
 	$(MAKE) --no-print-directory chip FLOW_VARIANT=$(LP_ECO_VARIANT) $(LP_ECO)
 
 # whole build of release 2.0 and its checks, in the manner of make signoff
-LP_CHECKS = pin-list lp-signoff-run scan-shift bist-netlist xprop-netlist clock-tree clock-tree-gate-bad macro-pins \
-	current-density lp-corner-fast lp-corner-slow lp-corner-power lp-corner-power-bad latency check-floorplan views \
-	checkout-unchanged
+LP_CHECKS = pin-list lp-signoff-run scan-shift scan-shift-gate-bad bist-netlist xprop-netlist clock-tree \
+	clock-tree-gate-bad macro-pins current-density lp-corner-fast lp-corner-slow lp-corner-power lp-corner-power-bad \
+	latency check-floorplan views checkout-unchanged
 # The floorplan check reads the variant's placed database, as for release 1.1.
 LP_ENV = FLOW_VARIANT=$(LP_VARIANT) FINAL_RESULTS=$(LP_RESULTS) FINAL_ODB=$(LP_RESULTS)/6_final.odb \
 	CTS_ODB=$(LP_RESULTS)/6_final.odb FLOORPLAN_REGION_ODB=$(LP_PLACE_RESULTS)/3_place.odb \
@@ -55,6 +55,9 @@ lp-bench: lp-src
 lp-ci-flow: low-power-place
 	$(MAKE) --no-print-directory flow-checks check-floorplan $(LP_FLOW)
 	signoff run $(LP_CONFIG) --early $(LP_PLACE_RESULTS)/3_place.odb --out build/signoff/low_power_early
+
+scan-shift-gate-bad:
+	$(MAKE) --no-print-directory -f tests/Makefile $@
 
 # a clock gate whose registers sit behind four delay cells must break the insertion limit
 clock-tree-gate-bad: sram-views

@@ -196,7 +196,7 @@ proc gated_registers {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
       set output [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[gated_registers $output]

@@ -20,8 +20,8 @@ PERIOD_NS := 7.272
 export TMPDIR := /tmp
 
 .PHONY: all model model-test bench bist-faults-bad latency latency-bad bist-fault bist-fault-bad macro-model \
-        macro-model-bad xprop xprop-bad scan-shift scan-shift-bad q-delay-models-bad bist-netlist bist-netlist-bad \
-        xprop-netlist xprop-netlist-bad
+        macro-model-bad xprop xprop-bad scan-shift scan-shift-bad scan-shift-gate-bad q-delay-models-bad bist-netlist \
+        bist-netlist-bad xprop-netlist xprop-netlist-bad
 
 all: model-test bench latency bist-fault macro-model xprop
 
@@ -165,6 +165,18 @@ scan-shift-bad:
 	  > $(GATE)/scan_bad/build.log 2>&1
 	$(GATE_VVP) $(GATE)/scan_bad/scan.vvp +chains=$(GATE)/scan_bad/chains.hex | tee $(GATE)/scan_bad/run.log
 	grep -q 'SCAN SHIFT PASS' $(GATE)/scan_bad/run.log
+
+# a clock gate whose test enable is tied low must stop the chain trace
+scan-shift-gate-bad:
+	$(call NEED,$(NETLIST))
+	rm -rf $(GATE)/scan_gate_bad && mkdir -p $(GATE)/scan_gate_bad
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r'(sg13g2_slgcp_1 [^;]*?\.SCE\()[^)]*', r\"\g<1>1'b0 \", text, count=1), end='')" \
+	  $(NETLIST) > $(GATE)/scan_gate_bad/netlist.v
+	cd $(ROOT) && ! python3 tests/netlist/scan_chains.py --netlist $(GATE)/scan_gate_bad/netlist.v --log $(SCAN_LOG) \
+	  --cells $(GATE_MODELS) --lengths $(GATE)/scan_gate_bad/chains.hex > $(GATE)/scan_gate_bad/chains.log 2>&1
+	cat $(GATE)/scan_gate_bad/chains.log
+	grep -q 'SCAN CHAINS FAIL: clock gate .* is not opened by scan_en' $(GATE)/scan_gate_bad/chains.log
 
 # the model copy must fail on a register model without the kit's output primitive
 q-delay-models-bad:

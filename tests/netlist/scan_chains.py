@@ -135,6 +135,13 @@ def clock_polarity(net):
                 fail(f"clock mux {found[1]} is not selected by test_mode")
             net = pins["A1"]
             continue
+        # a clock gate passes its clock in shift when scan_en opens it
+        if found[0] == "cell" and instances[found[1]]["cell"] == "sg13g2_slgcp_1":
+            pins = instances[found[1]]["pins"]
+            if not from_port(pins["SCE"], "scan_en"):
+                fail(f"clock gate {found[1]} is not opened by scan_en")
+            net = pins["CLK"]
+            continue
         fail(f"clock net {start} does not reach clk in test mode ({found[0]} {found[1]})")
     fail(f"clock net {start} does not end")
 
@@ -218,7 +225,9 @@ for chain, found in enumerate(chains):
             fail(f"{element['name']} is on chains {on_chain[element['name']]} and {chain}")
         on_chain[element["name"]] = chain
 scan_flops = [name for name in instances if kind(name) == "flop" and "SCD" in instances[name]["pins"]]
-stray = [name for name in instances if kind(name) in ("flop", "latch") and name not in on_chain]
+# clock gates hold their latch inside the cell and shift nothing
+stray = [name for name in instances if kind(name) in ("flop", "latch") and name not in on_chain
+         and instances[name]["cell"] != "sg13g2_slgcp_1"]
 flop_total = sum(1 for found in chains for element in found["elements"] if element["kind"] == "flop")
 
 # chain lengths that the flow printed when it stitched them
