@@ -18,6 +18,7 @@ CLOCK_GROUPS = [
     ("tree-builder dummy loads", r"^clkload"),
     ("test clock muxes", r"/u_\w+_clk_mux/u_cell$"),
 ]
+CLOCK_GATES = "clock gates"
 OTHER_CLOCK = "other clock-path cells"
 CLOCK_PIN = "register clock pins"
 REGISTER_REST = "registers, data and leakage"
@@ -26,7 +27,8 @@ LOGIC_GATES = "logic, gates and inverters"
 PADS = "pads"
 SRAMS = "SRAMs"
 GROUP_ORDER = ["trunk and taps", "feeders", "delay buffers", "tree-builder buffers", "tree-builder dummy loads",
-               "test clock muxes", OTHER_CLOCK, CLOCK_PIN, REGISTER_REST, LOGIC_BUFFERS, LOGIC_GATES, PADS, SRAMS]
+               CLOCK_GATES, "test clock muxes", OTHER_CLOCK, CLOCK_PIN, REGISTER_REST, LOGIC_BUFFERS, LOGIC_GATES, PADS,
+               SRAMS]
 
 
 def fail(message):
@@ -120,6 +122,8 @@ for cell in cells.values():
         cell["group"] = SRAMS
     elif cell["clock_pin_w"] is not None:
         cell["group"] = "register"
+    elif cell["role"] in ("node", "load") and master.startswith("sg13g2_slgcp"):
+        cell["group"] = CLOCK_GATES
     elif cell["role"] in ("node", "load"):
         cell["group"] = clock_group(name)
     elif re.search(r"^clock_|^clkbuf_|^clkload|_split_|_clk_mux/", name):
@@ -185,7 +189,7 @@ for sink in sinks:
 # A dummy load counts with the buffer that drives it. A cell with no sink below serves a port or the test path.
 carried = defaultdict(float)
 unattributed = 0.0
-clock_names = set(name for name, _ in CLOCK_GROUPS) | {OTHER_CLOCK}
+clock_names = set(name for name, _ in CLOCK_GROUPS) | {OTHER_CLOCK, CLOCK_GATES}
 for cell in cells.values():
     if cell["group"] not in clock_names:
         continue

@@ -71,6 +71,9 @@ proc clock_input {inst} {
   if {[llength $inputs] == 1} {
     return [lindex $inputs 0]
   }
+  if {[string match sg13g2_slgcp* [get_property $inst ref_name]]} {
+    return [pin_named $inst CLK]
+  }
   if {[string match sg13g2_mux2* [get_property $inst ref_name]]} {
     set select [lindex [get_property [pin_named $inst S] activity] 1]
     return [pin_named $inst [expr {$select < 0.5 ? "A0" : "A1"}]]
