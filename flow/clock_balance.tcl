@@ -149,7 +149,8 @@ proc tap_middles {taps} {
 
 # clock gates and their registers
 # A gate later than the target takes its clock from one trunk buffer further up, and an early one gets delay buffers
-# behind its output, where they stop with its registers.
+# ahead of its clock pin, as a tap does. Buffers stacked behind a gate came out up to 0.18 ns later after routing than
+# estimated (run 17), which broke scan shift hold into their registers.
 set gates {}
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 foreach inst [$block getInsts] {
@@ -175,8 +176,14 @@ for {set round 1} {$round <= 5} {incr round} {
           puts "clock gate $gate is [format %.3f [expr {-$deficit}]] ns late with no buffer above it"
           continue
         }
+        set above [$driver getInst]
         $clock_pin disconnect
-        $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+        $clock_pin connect [[$above findITerm A] getNet]
+        if {[string match [string map {\\ "" \[ _ \] _ . _} $gate]_delay_* [$above getName]]} {
+          set unused [[$above findITerm X] getNet]
+          odb::dbInst_destroy $above
+          odb::dbNet_destroy $unused
+        }
         incr gate_changes
         continue
       }
@@ -184,29 +191,22 @@ for {set round 1} {$round <= 5} {incr round} {
       if {$count < 1} {
         continue
       }
-      set output_pin [$inst findITerm GCLK]
-      set load [$output_pin getNet]
       set plain [string map {\\ "" \[ _ \] _ . _} $gate]
-      set input [odb::dbNet_create $block ${plain}_delay_${round}_in]
-      $input setSigType CLOCK
-      $output_pin disconnect
-      $output_pin connect $input
+      set input [$clock_pin getNet]
       lassign [$inst getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
         set name ${plain}_delay_${round}_$index
         set buffer [odb::dbInst_create $block $delay_master $name]
-        if {$index == $count - 1} {
-          set output $load
-        } else {
-          set output [odb::dbNet_create $block ${name}_out]
-          $output setSigType CLOCK
-        }
+        set output [odb::dbNet_create $block ${name}_out]
+        $output setSigType CLOCK
         [$buffer findITerm A] connect $input
         [$buffer findITerm X] connect $output
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set input $output
       }
+      $clock_pin disconnect
+      $clock_pin connect $input
       incr gate_changes
     }
   }

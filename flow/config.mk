@@ -31,7 +31,6 @@ export VERILOG_FILES = $(LOW_POWER_RTL)/meilen_bd.sv $(filter-out %/meilen_bd.sv
 export CLOCK_GATE_ZONES = 1
 export CLOCK_TREE_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_TREE_DUMMY_LOADS ?= 0
-export SCAN_HOLD_MARGIN ?= 0.25
 export ECO_SLEW_ROUNDS ?= 1
 endif
 

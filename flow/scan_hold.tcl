@@ -168,10 +168,7 @@ puts "scan hold delay cells: $inserted"
 # register paths that still miss, such as the sample FIFO pointers into their synchronizers
 detailed_placement
 estimate_parasitics -placement
-# SCAN_HOLD_MARGIN is larger where clock gates carry long chains of delay buffers, whose wires the placement estimate
-# leaves out (run 17: 0.18 ns more after routing, and 0.037 ns of hold missed in scan shift).
-set register_margin [expr {[info exists ::env(SCAN_HOLD_MARGIN)] ? $::env(SCAN_HOLD_MARGIN) : 0.1}]
-repair_timing -hold -hold_margin $register_margin
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 global_connect
