@@ -216,7 +216,7 @@ Where that test or run does not exist yet, the last column says so.
        has 0.016 ns.
      - serious
      - A gate copy in each tap zone, fed ahead of the tap's delay buffers,
-       early copies padded behind the gate and late ones moved one trunk
+       early copies padded ahead of the gate and late ones moved one trunk
        buffer up. A zone of gated registers only gets no tap. The balance
        step and the clock-tree check count the registers behind each gate.
      - The clock-tree check at three corners over every register behind a
@@ -281,7 +281,7 @@ Where that test or run does not exist yet, the last column says so.
      - serious
      - The latest taps are the upper channel zones. The correlator's field
        zones carry 8 to 14 delay buffers of about 0.1 ns in release 1.1, so
-       their copies are early and take delay buffers behind the gate. A
+       their copies are early and take delay buffers ahead of the gate. A
        late copy moves up the trunk, as DR-20 says. The trial with all 18
        gates and their 45 copies was built before routing.
      - Run 17's tree step (estimated insertion 3.349 ns, skew 0.401 ns over

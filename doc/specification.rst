@@ -716,9 +716,11 @@ tree below each copy as below each tap. A zone whose registers are all gated
 gets no tap.
 
 The balance step measures each copy's registers like a tap's. An early copy
-gets delay buffers between its output and its tree, where they stop with the
-gate. A copy later than the latest tap takes its clock from the trunk or
-feeder buffer above its node, one buffer per round. The clock-tree check and
+gets delay buffers ahead of its clock pin, as a tap does. Delay buffers behind
+the gate would stop with it, but in a trial their chains came out up to
+0.18 ns later after routing than estimated, which broke scan shift hold into
+their registers. A copy later than the latest tap takes its clock from the
+trunk or feeder buffer above its node, one buffer per round. The clock-tree check and
 the balance step count every register behind a gate, at the slow, typical and
 fast corners for the check, and the limits are those of release 1.1 (insertion
 at most 3.5 ns, skew at most 0.6 ns).
