@@ -78,3 +78,49 @@ the tree step.
 The same scripts leave the base flow alone. Rerun from synthesis in a
 scratch checkout at 8 threads, the base flow's tree database had the sha1
 ``8e33e86a`` of run 16's.
+
+Run 17 went on to sign-off. The power check gave 60.772 mW, and 27 checks
+passed, with equivalence, crossings, gate-level simulation, DRC and LVS among
+them. Three failed::
+
+    FAIL  electrical   25 of 28 items passed
+          slew/func/slow_1p08V_125C: 1 pins over; worst u_core/u_chist_even/u_macro/A_MEN 0.7203 ns (at most 0.5952)
+    FAIL  slack        60 of 63 items passed
+          hold/scan_shift: u_core/u_spi/req_addr[4] to u_core/u_regs/rd_addr[4], -0.0368 ns (slow), -0.0215 ns (fast)
+    ERROR record       runs/signoff.csv has no row for meilen_bd-low_power: run once with --record, and commit it
+
+The hold misses ran from the SPI holding registers, clocked through the SPI
+test clock mux in scan shift, into the read registers behind the read gate.
+That copy's registers were estimated at 3.206 to 3.211 ns in the tree step
+and came out at 3.39 ns in sign-off's timing, 0.18 ns later, the latest sinks
+of the chip. Its 15 delay buffers had been stacked behind the gate, and their
+wires were missing from the estimate. The slew miss came from a placement
+buffer (``sg13g2_buf_2``) that drove 1 mm of wire into the NOR ahead of the
+SRAM's enable. The ECO's slew repair ran once, before its rounds on the
+extracted route, so nothing repaired it there.
+
+Of the own checks, the scan chain trace stopped at the first clock gate, and
+the bad case of the clock-tree check failed on its own delay cells rather
+than on insertion. Both scripts now pass through a gate (a gate must be
+opened by ``scan_en``, and ``scan-shift-gate-bad`` ties one low), and on run
+17's netlist all eight chains shifted (5,097 flip-flops, 1,346 cycles). The
+clock-tree check read 3.378 ns of insertion and 0.502 ns of skew at the slow
+corner over 4,750 sinks, 2,143 of them behind 45 gates.
+
+Run 19 tried a scan shift hold margin of 0.25 ns in the low_power variants.
+The repair then found 6,551 endpoints under it and inserted 5,475 hold
+buffers, and global routing stopped with 2,209 overflows
+(``GRT-0116``), so the run was stopped. The margin went back to 0.1 ns, and
+the gate copies now take their delay buffers ahead of the clock pin, as taps
+do. On run 19's placement that tree balanced in three rounds::
+
+    clock balance round 3: 7 clock gates moved or padded
+    core clock: insertion 3.378 ns, skew 0.400 ns over 4758 sinks
+    [INFO RSZ-0032] Inserted 222 hold buffers.
+
+and the power estimate rose from 60.86 mW to 62.41 mW, for delay buffers
+that now run in every cycle. The ECO's rounds in the low_power variants
+(``ECO_SLEW_ROUNDS``) also start on a slew miss, size its driver and the
+driver of any input over 0.5 ns, and keep the setup repair from removing
+buffers. On run 17's parasitics the slew at ``A_MEN`` became 0.582 ns with
+the placement buffer sized to ``sg13g2_buf_16``.
