@@ -62,6 +62,14 @@ check then fails at every corner, at the slow corner with 5.357 ns of
 insertion and the macro clock 2.232 ns after ``u_rpt_fifo``'s capture
 registers.
 
+Registers behind a clock gate are found from each gate's output through
+buffers, inverters and delay cells. Each must be among the sinks with an
+arrival of its own, a gate with no register fails, and so does any other load
+on a gated clock. The count is printed in the ``gated`` column. The second bad
+case, ``clock-tree-gate-bad``, puts four delay cells behind the first gate of
+release 2.0's layout. On run 17's layout it failed at every corner, at the
+slow corner with 5.591 ns of insertion.
+
 Macro pins
 ~~~~~~~~~~
 
@@ -162,3 +170,44 @@ check reads the correlator fence from release 1.1's placed database
 (``FLOORPLAN_REGION_ODB``), because the flow drops the fence after placement
 and a routed database has none.
 
+
+Release 2.0 layout
+------------------
+
+``make low-power-signoff`` runs the same own checks on release 2.0's layout,
+in ``build/checks/low_power``, and adds these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+   * - ``scan-shift``
+     - The chain trace passes a clock gate only when its test enable comes
+       from the ``scan_en`` pad, and counts no gate as a stray latch.
+   * - ``scan-shift-gate-bad``
+     - A copy of the netlist with one gate's test enable tied low must stop
+       the trace.
+   * - ``clock-tree-gate-bad``
+     - A gate behind four delay cells must break the insertion limit.
+   * - ``lp-corner-fast``, ``lp-corner-slow``
+     - Sign-off's power and IR checks at that corner
+       (``signoff/meilen_bd_low_power_corner.toml``), and the current density
+       check on its IR solution at 1.25 times the corner's currents.
+   * - ``lp-corner-power``, ``lp-corner-power-bad``
+     - Each corner's power against 1.25 times the typical figure, from the
+       reports. A report without ``power_mw`` fails.
+
+``make lp-src`` writes the release 2.0 sources and fails on a patch that
+touches anything but ``rtl/*.sv`` and the file list of ``design.json``
+(``scripts/patch_scope.py``). ``make lp-src-bad`` shows it failing on a patch
+into ``tb/`` and ``model/`` and on one that changes the bench in
+``design.json``.
+
+``make power-breakdown`` recomputes every cell's power from a sign-off run's
+own power inputs (``POWER_SIGNOFF_OUT``) and fails unless the cells add up to
+sign-off's ``power_mw`` and to its clock, sequential, combinational, pad and
+macro figures. Its bad case halves the clock activity of ``clock_root``.
+``make power-estimate`` is not a check. It applies release 1.2's sign-off
+activity by name to a placed or tree database, for judging a change before
+routing.
