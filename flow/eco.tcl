@@ -500,9 +500,10 @@ proc functional_setup_slack {} {
   functional 0
   return $slack
 }
-# With ECO_SLEW_ROUNDS, pins over their slew limit also start a round, which repeats the slew repair and keeps the
-# setup repair from removing its buffers. In run 17 the round's setup repair removed the buffer on an SRAM's A_MEN
-# net, which then reached the macro at 0.72 ns against its 0.595 ns limit.
+# With ECO_SLEW_ROUNDS, pins over their slew limit also start a round, which sizes their drivers and keeps the setup
+# repair from removing buffers. In run 17 an SRAM's A_MEN reached 0.72 ns against its 0.595 ns limit after the
+# repair. A repair_design in the round stopped with RSZ-0074 on a net whose global route no longer matched its pins
+# (run 20), so the round sizes cells only, as it does for capacitance.
 set slew_rounds [expr {[info exists ::env(ECO_SLEW_ROUNDS)] && $::env(ECO_SLEW_ROUNDS)}]
 proc slew_violators {} {
   sta::redirect_string_begin
@@ -587,9 +588,6 @@ for {set round 1} {$round <= 2} {incr round} {
   set before [instance_state]
   if {$slew_rounds} {
     size_slew_violators
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-    set_case_analysis 0 [get_ports test_mode]
   }
   size_capacitance_violators
   functional 1
