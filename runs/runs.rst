@@ -229,3 +229,27 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - 0
      - 0
      - 794,636 (1.1), 794,858 (1.2)
+   * - :doc:`low_power_trials`, trials 1 and 2 (two gates, stock tree and ``buf_8`` tree)
+     - tree step, power estimates 75.34 and 63.98 mW; trial 2 routed
+     - +0.25, +0.20 (tree step)
+     - 0
+     - +0.06 (tree step)
+     - 0 (trial 2)
+     - 0 router (trial 2)
+     - not read
+   * - :doc:`low_power_trials`, run 17 (clean checkout, release 2.0)
+     - GDS, sign-off 60.772 mW with slew, scan shift hold and record misses
+     - +0.191
+     - 0
+     - -0.037 (scan_shift, slow), -0.022 (scan_shift, fast)
+     - 0
+     - 0
+     - not read
+   * - :doc:`low_power_trials`, run 19 (scan hold margin 0.25 ns)
+     - stopped at global route, 5,475 hold buffers
+     - not read
+     - not read
+     - not read
+     - 2,209
+     - not run
+     - not read
