@@ -737,6 +737,155 @@ and ``rpt_valid`` stays low from the start to the end of BIST. A failing die
 has bit 2 set in ``STATUS`` and shows the failing macros in ``BIST_FAIL``.
 Writing 0x880004 clears ``bist_done`` and takes ``irq`` low.
 
+Release 2.0
+-----------
+
+Release 2.0 has release 1.2's pins, registers, function and test procedures.
+Its clock tree is built from ``sg13g2_buf_8`` without dummy loads, and 18
+clock gates stop the clocks of register groups that load rarely. A host sees
+no difference at the pins. Sign-off puts its power at the workload at
+62.36 mW at the typical corner, against release 1.2's 87.81 mW
+(run 20, runs/release_2_0.rst).
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is an ``sg13g2_slgcp_1``, a latch that is open while its clock is
+low and an AND gate. Its test enable is the ``scan_en`` pad, so every gate is
+open in scan shift. The layout holds 45 copies of the 18 gates, one in
+each tap zone that holds a gate's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open in a cycle with
+     - Flip-flops
+   * - ``u_corr.u_line_gate``
+     - ``shift`` (a sample or a restart)
+     - 1,152
+   * - ``u_corr`` group, block, fold, square and mag gates
+     - ``shift`` one to five cycles before
+     - 216, 66, 26, 48, 25
+   * - ``u_mbist.u_capture_gate``
+     - ``check1_q``, the cycle before a BIST read is judged
+     - 416
+   * - ``u_regs.u_config_gate``
+     - a write request
+     - 39
+   * - ``u_regs.u_read_gate``
+     - a read request
+     - 23
+   * - ``u_regs.gen_count[k].u_count_gate``
+     - counter k's event, or a clear
+     - 16 each
+
+Every gate is also open while the core reset is asserted, so the gated
+registers take their reset values from a running clock as well as from their
+asynchronous reset.
+
+Power
+~~~~~
+
+Sign-off's power of release 2.0 at the workload, typical corner, is 62.36 mW
+(run 20), against release 1.2's 87.81 mW. The tree builder's buffers take
+14.03 mW (31.42 before) and the register clock pins 17.75 mW (25.58 before).
+Pads (14.46 mW) and SRAMs (2.08 mW) are unchanged. The record
+runs/power_release_2_0.rst splits both releases by group and by unit.
+
+The workload's duty of the correlator's gates is 0.411 over the whole run,
+and 0.727 while samples arrive in every cycle at 100 Msps. The power estimate
+of the release 2.0 tree database with the higher duty is 65.55 mW against
+60.86 mW at the workload, so the sustained rate adds about 4.7 mW. IR drop and
+current density are judged at the workload's power of each corner, as for
+release 1.1. At 1.25 times that power the worst current is 40.1% of its bar
+and the drop 0.52% against 1.6%, so the sustained rate stays far inside both
+bars, although no sign-off run measured it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Power
+     - Of 1.25 times typical
+     - IR drop at the corner's power
+     - Current density at 1.25 times, worst item
+   * - typ_1p20V_25C
+     - 62.36 mW
+     - 80.0%
+     - 0.52% (6.2 mV)
+     - 40.1% of the bar (VSS Metal1 rail)
+   * - fast_1p32V_m40C
+     - 77.08 mW
+     - 98.9%
+     - 0.53% (7.0 mV)
+     - 45.0% of the bar (VSS Metal1 rail)
+   * - slow_1p08V_125C
+     - 50.29 mW
+     - 64.5%
+     - 0.52% (5.6 mV)
+     - 36.2% of the bar (VSS Metal1 rail)
+
+The fast corner's power is 1.236 times the typical figure, under the factor of
+1.25, and the slow corner's 0.806 times (run 20, ``make lp-corner-fast``,
+``lp-corner-slow`` and ``lp-corner-power``).
+
+Scan
+~~~~
+
+A gated flip-flop is stitched as a core-clock flip-flop, with no lockup latch
+between it and a free neighbour. The chains keep their scan inputs and
+outputs. Their lengths come from the gate-level scan shift test on run 20's
+final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Lockup latches
+     - Shift cycles
+   * - 0
+     - 637
+     - 1
+     - 637
+   * - 1
+     - 637
+     - 1
+     - 637
+   * - 2
+     - 636
+     - 2
+     - 636
+   * - 3
+     - 637
+     - 1
+     - 637
+   * - 4
+     - 641
+     - 1
+     - 641
+   * - 5
+     - 637
+     - 1
+     - 637
+   * - 6
+     - 635
+     - 1
+     - 635
+   * - 7
+     - 637
+     - 2
+     - 637
+
+The 5,097 scan flip-flops include the five of the correlator's ``shift``
+pipeline. Scan shift hold is +0.016 ns at the fast corner, as in the other
+releases.
+
+The scan shift procedure of the test floor holds with these lengths (at least
+1,346 shift cycles). In scan capture, with ``scan_en`` low, each gate
+follows its functional enable. No ATPG pattern exists for either release.
+
 Open items
 ----------
 

@@ -748,6 +748,68 @@ The release 1.2 testbench ran on the ECO's netlists in that gatesim check. The
 own gate-level runs (scan shift on all eight chains, BIST on the netlist and
 the four-state reset) passed on the ECO's final netlist too.
 
+Release 2.0
+-----------
+
+Release 2.0 keeps release 1.2's function, testbench, cases and workload. Its
+sources are release 1.2's copy with ``power/low_power.patch``, which adds the
+clock gate wrapper and the gates and changes no model, case or test. ``make
+lp-src`` writes them to ``build/low_power/src``, and
+``signoff/meilen_bd_low_power.toml`` judges that copy with release 1.2's
+eleven runs.
+
+Every gated register must hold the value that it holds in release 1.2 in
+every cycle. Before the patch went in, this was compared outside the
+committed scripts, with throw-away benches that are not part of the project.
+Each changed module (``corr``, ``mbist``, ``regs``) ran beside its release
+1.2 copy for 568,004 random cycles with resets, restarts, BIST runs with
+faults and saturated counters, and registers and outputs matched in every
+cycle. Three copies with a wrong enable (among them a ``mag`` stage one
+cycle late) failed. The whole chip also ran beside release 1.2 under all
+eleven runs with the kit's cell models, with no difference at the pins.
+
+Every enable is also high while the core reset is asserted. Without that
+term the ``spi`` run failed on the first try: the bench holds ``rst_n`` low
+from time zero, a two-state simulator sees no falling edge, and a closed gate
+never clocked the configuration registers into their reset values (register
+0x02 read 0x0000 where 0x002B is expected).
+
+Run 20's sign-off of release 2.0 (``make low-power-signoff``) gave these
+figures on the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``bench``
+     - 16 of 16 items, all eleven runs pass
+   * - ``coverage``
+     - 995 of 1,002 lines (99.3%), 412 of 418 branches (98.6%)
+   * - ``mutants``
+     - 28 of 30 (one more proved equivalent), 18 of 20 in control logic (two
+       more proved equivalent), default draw
+   * - ``gatesim``
+     - 22 of 22, every run on the synthesized and the final netlist from
+       three random starts and from all ones
+   * - ``equiv``
+     - 5,097 of 5,097 registers' next states, clocks and edges, and resets
+       proved equal to the synthesized netlist, with ``scan_en`` at 0
+
+The lines not reached are release 1.2's, and one new branch: a counter that
+is clocked while saturated at 0xFFFF (``regs.sv``, the counter's hold
+branch), which no run reaches, since it would take 65,535 events of one kind.
+
+The four survivors are ``est`` ``pair_q`` never reset, ``mbist`` address bit 4
+inverted and ``mbist`` ``wen_q`` never reset, which the list under Survivors
+that no test at the pins can reach argues for release 1.1, and ``func_hold``
+stuck at 1 as the condition that clears ``step_q`` in the logic of ``est``
+``stale_q``. The last rests on the same argument as ``stale_q`` never loaded
+in that list (no record can be read stale), which is argued and not proved.
+No mutant of this draw lies in the gated logic. The gate-level runs of the
+project (scan shift through all eight chains, BIST on the netlist, four-state
+reset, latency) passed on release 2.0's final netlist as well.
+
 Gate-level simulations
 ----------------------
 

@@ -253,3 +253,12 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - 2,209
      - not run
      - not read
+   * - :doc:`release_2_0`, run 20 (clean checkout of ``30e12c7``, release 2.0 from ``8dcbb6d``), all three releases
+     - GDS of releases 1.1, 1.2 and 2.0; SIGNOFF PASS for 1.1 and 1.2 with the record compared; 2.0 passes every
+       check but the record, which a run of its own writes; own checks pass
+     - +0.208 (1.1), +0.205 (1.2), +0.063 (2.0)
+     - 0
+     - +0.055, +0.055, +0.045 (func); +0.016 (scan_shift)
+     - 0
+     - 0
+     - 794,636 (1.1), 794,858 (1.2), 754,785 (2.0)
