@@ -298,8 +298,8 @@ Where that test or run does not exist yet, the last column says so.
      - The bounds stand as upper bounds of release 1.2's tree only. The
        plan rests on the power estimates of the trial tree databases, which
        count both measures together, and on sign-off's figure.
-     - The power estimates of runs 17 to 17c in the runs record, and
-       sign-off's ``power_mw`` on the release 2.0 layout.
+     - The power estimates of the release 2.0 trials in the runs records, and
+       sign-off's ``power_mw`` on the release 2.0 layout (62.36 mW in run 20).
    * - DR-27
      - Release 2.0, reset in the gate enables. The enables are high while
        the core reset is asserted, and the core reset asserts without

@@ -11,39 +11,32 @@ SRAM macros and a ring of 57 pads, implemented flat as one level `meilen_bd`.
 
 <img src="runs/meilen_bd_units.png" alt="routed layout by unit" height="400">
 
-The design has two releases. Release 1.1 is the base design, and release
-1.2 adds `CTRL.skip_empty` (no descriptor for an empty slot, see the interface
-document) as an ECO on release 1.1's final layout. Both are **signed off by
-the sign-off command**.
+The design has three releases. Release 1.1 is the base design, release 1.2
+adds `CTRL.skip_empty` (no descriptor for an empty slot, see the interface
+document) as an ECO on release 1.1's final layout, and release 2.0 is release
+1.2's function laid out afresh for power, with 18 clock gates and a smaller
+clock tree. Releases 1.1 and 1.2 are **signed off by the sign-off command**.
+@R20_STATUS@
 
 - Release 1.1 was signed off on run 14, one `make signoff` from a clean
-  checkout of commit `f00f64d` (runs/closing_runs.rst). Run 15, one `make
-  signoff` from a clean checkout of commit `6a930b6` at 8 threads
-  (`FLOW_THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record`), rebuilt it
-  with exit status 0 after 1 h 40 min: `SIGNOFF PASS meilen_bd: 29 passed`
-  (lock, frozen, levels, faults and record not applicable) and `checks: 12
-  passed, 0 failed`. Every recorded figure came out as run 14's, so
-  `runs/signoff.csv` is unchanged for `meilen_bd`.
-- Release 1.2 was built by `make eco-signoff` in run 15's checkout, started
-  once release 1.1's final database was written and run beside the rest of
-  that run, at commit `bd88cc3` (only the ECO's scripts differ from
-  `6a930b6`), at 6 threads, with exit status 0 after 55 min: `SIGNOFF PASS
-  meilen_bd-skip_empty: 30 passed` (lock, levels, faults and record not
-  applicable) and `checks: 12 passed, 0 failed` on the ECO's layout
-  (runs/eco_skip_empty.rst).
+  checkout of commit `f00f64d` (runs/closing_runs.rst), and rebuilt with the
+  same figures by runs 15, 16 and 20.
+- Release 1.2 was built by `make eco-signoff` in run 15's checkout at commit
+  `bd88cc3` (runs/eco_skip_empty.rst), and again by runs 16 and 20.
+- Run 20 built all three from one clean checkout of commit `30e12c7`, with
+  `FLOW_THREADS`/`SIGNOFF_THREADS` of 8 for release 1.1 and 6 for the others,
+  and the records of releases 1.1 and 1.2 compared, not rewritten: `make
+  signoff` gave `SIGNOFF PASS meilen_bd: 30 passed` (record 19 of 19) and
+  `checks: 12 passed, 0 failed` after 1 h 44 min, and `make eco-signoff`, started once release 1.1's final
+  database was written, gave `SIGNOFF PASS meilen_bd-skip_empty: 31 passed`
+  and `checks: 14 passed, 0 failed` after 65 min, every figure equal to run 16's. Release 2.0's ECO stopped in its first try with
+  `RSZ-0074` in a new slew round. The checkout was fast-forwarded to
+  `8dcbb6d`, which changes only that round of `flow/eco.tcl` (the low_power
+  variants alone run it) and documents, and `make low-power-signoff` went on
+  from the routed database in the same checkout (runs/release_2_0.rst).
 
-- Run 16 repeated both from one clean checkout of commit `f295a5c`, with
-  the figures of `runs/signoff.csv` compared and not rewritten: `make
-  signoff` at 8 threads ended with exit status 0 after 1 h 32 min (`SIGNOFF
-  PASS meilen_bd: 30 passed`, record 19 of 19, `checks: 12 passed, 0
-  failed`), and `make eco-signoff`, started in the same checkout once release
-  1.1's final database was written, ended with exit status 0 after 56 min
-  at 6 threads (`SIGNOFF PASS meilen_bd-skip_empty: 31 passed`, record 19
-  of 19, `checks: 14 passed, 0 failed`, with the ECO path report and
-  pictures). Every figure equals run 15's.
-
-The figures below come from run 14 for release 1.1 and from run 15 for
-release 1.2 unless a row says otherwise.
+The figures below come from run 14 for release 1.1, from run 15 for release
+1.2 and from run 20 for release 2.0 unless a row says otherwise.
 
 RTL freeze was declared at `b8c908b`. One RTL change followed, with a report
 as its reason: `1d40f39` registers the estimator's window read data, since
@@ -53,24 +46,25 @@ The RTL is now locked, and release 1.2's RTL change lives only in
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (run 14, run 15 the same) | Release 1.2 (run 15) |
-|---|---|---|---|
-| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.208 ns (func, mbist, slow), +4.51 ns (scan_shift) | +0.205 ns (func, mbist, slow), +4.45 ns (scan_shift) |
-| Setup and hold, every mode and corner | met | worst hold +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) |
-| Throughput | one sample per core cycle, no FIFO overrun | `sample_overruns` 0 (bench run `workload`) | 0 |
-| Report rate | one descriptor per 16 core cycles | 16.00 (bench run `workload`) | 16.00 |
-| FIFO output to threshold decision | at most 11 core cycles | 7 (`make latency`) | 7, on the patched RTL |
-| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,133 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | 54,147 placed: 13 added by the ECO (12 logic cells and a buffer), one antenna diode and 10 fill cells |
-| Utilization, outline | 53%, die at most 5,478,000 um2 | 54.73% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | 54.74%, outline unchanged |
-| ECO part | at most 100 cells added, none moved or removed | | 13 added, 0 moved, 0 removed, 0 resized, 42 nets rerouted |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.287 ns and 0.457 ns at the slow corner (0.213 ns and 0.143 ns of margin) (`make clock-tree`) | the same, with 4,745 sinks for 4,744 |
-| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.94 ns | met |
-| Clock slew | 150 ps at typical | 55 ps | met |
-| Static IR drop | 1.6% at the workload's power | 0.74% (8.9 mV) at 87.8 mW typical; 0.76% at the fast corner's 108.9 mW, 0.74% at the slow corner's 70.4 mW (runs/power_corners.rst) | 0.74% (8.9 mV) at 87.8 mW |
-| Current density | under 70% of the DC limit at 1.25 times | worst 81.4% of that bar (VSS Metal1 rail); 91.4% and 73.1% at 1.25 times the fast and slow corners' own power (`make current-density`) | 81.4% |
-| DRC, LVS | clean | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 (default draw, run 15); 29 of 30, 17 of 20 (`--seed 2`), 27 of 30, 17 of 20 (`--seed 1`), 30 of 30, 18 of 20 (`--seed 3`) on `ba9a6af` with run `bist_faults` | 28 of 30, 18 of 20 (default draw) |
-| Coverage | 90% lines and branches | 99.3% lines, 98.8% branches | 99.3% lines (992 of 999), 98.8% branches (414 of 419) |
+| Target | Specification | Release 1.1 (run 14, run 15 the same) | Release 1.2 (run 15) | Release 2.0 (run 20, commit `8dcbb6d`) |
+|---|---|---|---|---|
+| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.208 ns (func, mbist, slow), +4.51 ns (scan_shift) | +0.205 ns (func, mbist, slow), +4.45 ns (scan_shift) | +0.063 ns (func, slow), +0.174 ns (mbist, slow), +6.14 ns (scan_shift) |
+| Setup and hold, every mode and corner | met | worst hold +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.045 ns (func, fast), +0.016 ns (scan_shift, fast) |
+| Throughput | one sample per core cycle, no FIFO overrun | `sample_overruns` 0 (bench run `workload`) | 0 | 0 |
+| Report rate | one descriptor per 16 core cycles | 16.00 (bench run `workload`) | 16.00 | 16.00 |
+| FIFO output to threshold decision | at most 11 core cycles | 7 (`make latency`) | 7, on the patched RTL | 7, on the gated RTL |
+| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,133 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | 54,147 placed: 13 added by the ECO (12 logic cells and a buffer), one antenna diode and 10 fill cells | 43,693 cells after synthesis, 51,806 placed, with 45 clock gate copies |
+| Utilization, outline | 53%, die at most 5,478,000 um2 | 54.73% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | 54.74%, outline unchanged | 53.18%, outline unchanged |
+| ECO part | at most 100 cells added, none moved or removed | | 13 added, 0 moved, 0 removed, 0 resized, 42 nets rerouted | |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.287 ns and 0.457 ns at the slow corner (0.213 ns and 0.143 ns of margin) (`make clock-tree`) | the same, with 4,745 sinks for 4,744 | 3.398 ns and 0.473 ns at the slow corner over 4,750 sinks, 2,143 of them behind gates (`make clock-tree`) |
+| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.94 ns | met | met, port skew 0.87 ns |
+| Clock slew | 150 ps at typical | 55 ps | met | 107 ps |
+| Static IR drop | 1.6% at the workload's power | 0.74% (8.9 mV) at 87.8 mW typical; 0.76% at the fast corner's 108.9 mW, 0.74% at the slow corner's 70.4 mW (runs/power_corners.rst) | 0.74% (8.9 mV) at 87.8 mW | 0.52% (6.2 mV) at 62.36 mW typical; 0.53% at the fast corner's 77.08 mW, 0.52% at the slow corner's 50.29 mW |
+| Current density | under 70% of the DC limit at 1.25 times | worst 81.4% of that bar (VSS Metal1 rail); 91.4% and 73.1% at 1.25 times the fast and slow corners' own power (`make current-density`) | 81.4% | worst 40.1% of the bar (VSS Metal1 rail); 45.0% and 36.2% at 1.25 times the fast and slow corners' own power |
+| DRC, LVS | clean | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 (default draw, run 15); 29 of 30, 17 of 20 (`--seed 2`), 27 of 30, 17 of 20 (`--seed 1`), 30 of 30, 18 of 20 (`--seed 3`) on `ba9a6af` with run `bist_faults` | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) |
+| Coverage | 90% lines and branches | 99.3% lines, 98.8% branches | 99.3% lines (992 of 999), 98.8% branches (414 of 419) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) |
+| Power at the workload, typical corner | release 2.0 at most 80.0 mW | 87.8 mW | 87.81 mW | 62.36 mW (`power_mw`), 1.236 times at the fast corner, 0.806 times at the slow corner |
 
 The fast corner's power is 1.240 times the typical figure, under the factor of
 1.25 that the IR drop and current density bars allow for, and the slow
@@ -96,8 +90,10 @@ reset, each also shown failing on a bad input), the flow through placement
 with its constraint and supply checks, the early sign-off on the placed
 database, the floorplan check, the bad cases of the pin list comparison and
 of the ECO copy, sign-off's `lock`, `design` and `bench` of the release 1.2
-configuration on the patched copy, and a check that the checkout is left
-unchanged. `.ci/run` calls it.
+configuration on the patched copy, the same for release 2.0 with the bad cases
+of its patch, the low_power variant through placement with its constraint,
+supply and floorplan checks and the early sign-off on its placed database, and
+a check that the checkout is left unchanged. `.ci/run` calls it.
 
     make signoff
 
@@ -118,6 +114,17 @@ into the variant `skip_empty`, the ECO script `eco/skip_empty.tcl` on release
 1.1's final database, the GDS with seal ring and fill, the whole sign-off run
 of `signoff/meilen_bd_skip_empty.toml`, and the same own checks on the ECO's
 layout, in work folders of their own. It took 55 min on 6 threads in run 15.
+    make low-power-signoff
+
+builds release 2.0 in the same checkout: the release 1.2 copy with
+`power/low_power.patch` (`make lp-src`), the flow variant `low_power` to
+detailed routing with the gates split and balanced by tap zone, the post-route
+ECO into `low_power_eco`, the GDS with seal ring and fill, the whole sign-off
+run of `signoff/meilen_bd_low_power.toml` (goal `power_mw` at most 80.0 mW),
+and the own checks on its layout, with power, IR drop and current density at
+the fast and slow corners. Its first sign-off run lacks a record, which
+`signoff run signoff/meilen_bd_low_power.toml --release --record` writes.
+
 Pictures go to `build/pictures` (`build/pictures/skip_empty` for release
 1.2), and `make record-pictures` copies one set into `runs/` for the run whose
 figures are committed, as `SIGNOFF_RECORD=--record` does for the figures.
@@ -135,6 +142,10 @@ figures are committed, as `SIGNOFF_RECORD=--record` does for the figures.
 | `make unit-image`, `make route-image`, `make record-pictures` | the layout pictures in `build/pictures`, and their copy into `runs/` |
 | `make eco-bench` | sign-off's lock, design and bench checks of the release 1.2 configuration on the patched copy |
 | `make eco-paths`, `make eco-image` | the worst paths through the ECO's cells, on its sign-off parasitics, and pictures of the changed regions |
+| `make lp-src`, `make lp-src-bad`, `make lp-bench` | the release 2.0 sources in `build/low_power/src`, patches outside `rtl/*.sv` and the file list shown failing, and sign-off's lock, design and bench of release 2.0 |
+| `make low-power-place`, `make lp-ci-flow` | the low_power variant through placement, and its CI checks |
+| `make power-estimate` | power at the workload of a placed or tree database (`ESTIMATE_ODB`), from release 1.2's sign-off activity |
+| `make lp-corner-fast`, `make lp-corner-slow`, `make lp-corner-power` | release 2.0's power, IR drop and current density at a corner, and each corner against 1.25 times typical |
 | `make power-breakdown`, `make power-breakdown-bad` | power at the workload by group, by unit and for the clock gating candidates, from sign-off's power check inputs in `POWER_SIGNOFF_OUT` (`build/signoff/skip_empty` by default, runs/power_release_1_2.rst), or a changed activity shown failing |
 
 ## Documents
@@ -155,27 +166,22 @@ figures are committed, as `SIGNOFF_RECORD=--record` does for the figures.
 
 Closed in this round:
 
-- Release 1.2, the `skip_empty` ECO (runs/eco_skip_empty.rst): the change is
-  specified in the interface and specification documents, and its RTL,
-  model and testbench changes are `eco/skip_empty.patch`, which `make
-  eco-src` applies to a copy. The patched bench adds run `skip_empty` (bit on
-  and off over slots with and without records, writes in mid-stream and 2
-  cycles before to 2 after a close, empty slots with `dropped` set,
-  `SLOT_COUNT`, `DESC_COUNT`, read-back). The layout change is a hand ECO on
-  release 1.1's final database, proved by sign-off's `equiv` and `rtl`
-  against the patched RTL, and signed off with its own configuration, which
-  includes the locked limits. Four trials on run 14's database found and
-  mended a long branch on the `close` net, the new register missing from the
-  scan chains and the scan enable fanout.
-- A BIST run with planted faults in the sign-off bench (`bist_faults`): the
-  SRAM models lay stuck-at cells from a list over the kit's behavioral core,
-  and BIST must name exactly the faulty macros. The two `--seed 2` mbist
-  mutants that were argued unreachable are caught by it.
-- Power, IR drop and current density at the fast and slow corners
-  (runs/power_corners.rst): both corners' power lies under 1.25 times the
-  typical figure, and both pass the bars at 1.25 times their own power too.
-- A build no longer writes into `runs/`: pictures go to `build/pictures`, and
-  `make signoff`, `make eco-signoff` and CI fail if the checkout changed.
+- Release 2.0, release 1.2's function at 62.36 mW against the goal of
+  80.0 mW (runs/release_2_0.rst). The power breakdown of release 1.2
+  (runs/power_release_1_2.rst) found 31.4 mW in the tree builder's `buf_16`
+  buffers and 25.6 mW in register clock pins. The flow variant `low_power`
+  builds the tree from `buf_8` without dummy loads and keeps the trunk, and
+  `power/low_power.patch` puts 18 clock gates (`rtl/clk_gate.sv`,
+  `sg13g2_slgcp_1`, open in scan shift from `scan_en`) on the delay line,
+  the adder tree, the BIST capture registers and the register file's
+  configuration, read and counter registers. The tree hook copies each gate
+  into every tap zone of its registers, and the balance step and the
+  clock-tree check count every register behind a gate. The plan and its
+  review are in the specification (section Release 2.0) and in the design
+  review's rows DR-20 to DR-27, and the trials in runs/low_power_trials.rst.
+- Power at the fast and slow corners for release 2.0 (1.236 and 0.806 times
+  typical), each with IR drop and current density at its own power.
+- `runs/eco_skip_empty.rst` now names the ECO's register an `sdfrbpq_1`.
 
 Earlier rounds (runs/closing_runs.rst, runs/closure_by_class.rst) closed
 setup and hold at every corner, the gate-level scan shift test, the report
@@ -188,15 +194,27 @@ Open:
   pins are argued, not proved. With the project's macro models, sign-off no
   longer sets aside two idle-pin mutants (default draw `mbist wen_q` never
   reset, `--seed 1` `drain dropped_q` loaded during a restart), which now
-  count as survivors; the bars still pass.
+  count as survivors; the bars still pass, in release 2.0 too.
 - Scan shift hold at the fast corner is +0.016 ns, thin against the ECO's
-  hold margin of 0.03 ns, in both releases.
+  hold margin of 0.03 ns, in all three releases. Release 2.0's setup slack is
+  +0.063 ns at the slow corner (func), thinner than release 1.1's +0.208 ns.
 - One clock-tree buffer drives no load and was left in.
 - No ATPG and no capture pattern exist; only scan shift is tested.
 - In release 1.2's `[frozen]` table the one `except` is the new register,
   which is a new sink of the clock tree. The fill removed under the new cells
   needs no entry, since the check does not count fill, and an entry for it
   fails as matching no change.
+- Release 2.0's power rests on the workload's activity, in which the
+  correlator's gates are open in 0.411 of the cycles. At the sustained
+  100 Msps (0.727) the tree database's estimate rises by about 4.7 mW, which
+  no sign-off run measured.
+- The flow's own parasitics and the own checks find no parasitics for the
+  delay buffers of the counters' nine gate copies, whose names run through a
+  module path that the flat database lacks (`STA-1650` warnings). Sign-off's
+  own timing reads them.
+- Release 2.0 was built in run 20's checkout after a fast-forward from
+  `30e12c7` to `8dcbb6d` (the ECO's slew round in the low_power variants),
+  so the three releases of run 20 come from one checkout but two commits.
 
 Releases:
 
@@ -207,8 +225,9 @@ Releases:
 - Release 1.2 is commit `bd88cc3` with the ECO layout of run 15:
   `signoff run signoff/meilen_bd_skip_empty.toml --release` on that build
   gave `SIGNOFF PASS meilen_bd-skip_empty: 31 passed` (runs/release_1_2.rst).
-  Release 1.0 (commit `5a702bd`, runs/release_1_0.rst) is replaced. The open
-  items above go with both releases.
+  Release 1.0 (commit `5a702bd`, runs/release_1_0.rst) is replaced.
+- Release 2.0 is commit `8dcbb6d` with the layout of run 20: @R20_RELEASE@
+  The open items above go with all three releases.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed 15 checks, 0
 failed: on `7c66783` in 9.4 min at 4 threads, and on `94da9fd`, whose later
