@@ -16,6 +16,23 @@ meilen_bd,setup_slack_ns,0.208431
 meilen_bd,synth_cells,46379
 meilen_bd,timed_endpoints,52919
 meilen_bd,wire_length_um,2.23772e+06
+meilen_bd-low_power,bench_report_cycles_per_descriptor,16
+meilen_bd-low_power,bench_sample_overruns,0
+meilen_bd-low_power,bench_saturated_from_ns,16777
+meilen_bd-low_power,bench_saturated_to_ns,78225
+meilen_bd-low_power,cell_area_um2,754785
+meilen_bd-low_power,core_area_um2,2.56196e+06
+meilen_bd-low_power,die_area_um2,5.47778e+06
+meilen_bd-low_power,excepted_endpoints,1284
+meilen_bd-low_power,exceptions,17
+meilen_bd-low_power,hold_slack_ns,0.015537
+meilen_bd-low_power,max_delays_ns,17.272
+meilen_bd-low_power,period_ns,7.272
+meilen_bd-low_power,power_mw,62.3622
+meilen_bd-low_power,setup_slack_ns,0.062513
+meilen_bd-low_power,synth_cells,43693
+meilen_bd-low_power,timed_endpoints,53159
+meilen_bd-low_power,wire_length_um,2.08202e+06
 meilen_bd-skip_empty,bench_report_cycles_per_descriptor,16
 meilen_bd-skip_empty,bench_sample_overruns,0
 meilen_bd-skip_empty,bench_saturated_from_ns,16777
