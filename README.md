@@ -15,8 +15,10 @@ The design has three releases. Release 1.1 is the base design, release 1.2
 adds `CTRL.skip_empty` (no descriptor for an empty slot, see the interface
 document) as an ECO on release 1.1's final layout, and release 2.0 is release
 1.2's function laid out afresh for power, with 18 clock gates and a smaller
-clock tree. Releases 1.1 and 1.2 are **signed off by the sign-off command**.
-@R20_STATUS@
+clock tree. All three are **signed off by the sign-off command**. For release
+2.0, `signoff run signoff/meilen_bd_low_power.toml --release` on run 20's
+build gave `SIGNOFF PASS meilen_bd-low_power: 30 passed` at 62.36 mW against
+the goal of 80.0 mW (runs/release_2_0.rst).
 
 - Release 1.1 was signed off on run 14, one `make signoff` from a clean
   checkout of commit `f00f64d` (runs/closing_runs.rst), and rebuilt with the
@@ -27,13 +29,18 @@ clock tree. Releases 1.1 and 1.2 are **signed off by the sign-off command**.
   `FLOW_THREADS`/`SIGNOFF_THREADS` of 8 for release 1.1 and 6 for the others,
   and the records of releases 1.1 and 1.2 compared, not rewritten: `make
   signoff` gave `SIGNOFF PASS meilen_bd: 30 passed` (record 19 of 19) and
-  `checks: 12 passed, 0 failed` after 1 h 44 min, and `make eco-signoff`, started once release 1.1's final
-  database was written, gave `SIGNOFF PASS meilen_bd-skip_empty: 31 passed`
-  and `checks: 14 passed, 0 failed` after 65 min, every figure equal to run 16's. Release 2.0's ECO stopped in its first try with
-  `RSZ-0074` in a new slew round. The checkout was fast-forwarded to
-  `8dcbb6d`, which changes only that round of `flow/eco.tcl` (the low_power
-  variants alone run it) and documents, and `make low-power-signoff` went on
-  from the routed database in the same checkout (runs/release_2_0.rst).
+  `checks: 12 passed, 0 failed` after 1 h 44 min, and `make eco-signoff`,
+  started once release 1.1's final database was written, gave `SIGNOFF PASS
+  meilen_bd-skip_empty: 31 passed` and `checks: 14 passed, 0 failed` after
+  65 min, every figure equal to run 16's. Release 2.0's ECO stopped in its
+  first try with `RSZ-0074` in a new slew round. The checkout was
+  fast-forwarded to `8dcbb6d`, which changes only that round of
+  `flow/eco.tcl` (the low_power variants alone run it) and documents, and `make low-power-signoff` went on
+  from the routed database in the same checkout: 29 sign-off checks passed
+  and the record, new for this configuration, was missing, and 17 of 18 own
+  checks passed, the other being that sign-off run. A run of its own wrote
+  the record (`SIGNOFF PASS`, 17 figures), and the release run followed
+  (runs/release_2_0.rst).
 
 The figures below come from run 14 for release 1.1, from run 15 for release
 1.2 and from run 20 for release 2.0 unless a row says otherwise.
@@ -226,9 +233,12 @@ Releases:
   `signoff run signoff/meilen_bd_skip_empty.toml --release` on that build
   gave `SIGNOFF PASS meilen_bd-skip_empty: 31 passed` (runs/release_1_2.rst).
   Release 1.0 (commit `5a702bd`, runs/release_1_0.rst) is replaced.
-- Release 2.0 is commit `8dcbb6d` with the layout of run 20: @R20_RELEASE@
+- Release 2.0 is commit `8dcbb6d` with the layout of run 20: `signoff run
+  signoff/meilen_bd_low_power.toml --release` on that build gave `SIGNOFF
+  PASS meilen_bd-low_power: 30 passed` (record 19 of 19), after a run of its
+  own wrote the record (runs/release_2_0.rst).
   The open items above go with all three releases.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 checks, 0
-failed: on `7c66783` in 9.4 min at 4 threads, and on `94da9fd`, whose later
-commits change only documents, at 8 threads.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 18 checks, 0
+failed, on `cfdb009` in 19 min at 4 threads beside run 20, and on `a11d3a2` and
+`1a1b4f4`; the commits after `cfdb009` change only documents and records.
