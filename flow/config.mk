@@ -56,6 +56,34 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DESIGN_DIR)/regions.tcl
 export TAPCELL_TCL = $(FLOW_DESIGN_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DESIGN_DIR)/pdn.tcl
 
+# release 3.0 outline
+# The compact variants take one of the floorplan study's outlines (COMPACT_OUTLINE), with the west pads spread over
+# the whole side and a correlator region shaped to the field below the macro stack. Core edges sit on the site and
+# row grid, about 360 um inside the die on every side.
+ifneq ($(filter low_power_compact%,$(FLOW_VARIANT)),)
+COMPACT_OUTLINE ?= b
+ifeq ($(COMPACT_OUTLINE),a)
+export DIE_AREA = 0 0 1780 2612
+export CORE_AREA = 359.52 362.88 1419.36 2249.10
+export CORRELATOR_SITES = 1167
+export CORRELATOR_ROWS = 190
+endif
+ifeq ($(COMPACT_OUTLINE),b)
+export DIE_AREA = 0 0 1852 2510
+export CORE_AREA = 359.52 362.88 1491.36 2147.04
+export CORRELATOR_SITES = 1334
+export CORRELATOR_ROWS = 172
+endif
+ifeq ($(COMPACT_OUTLINE),c)
+export DIE_AREA = 0 0 1916 2426
+export CORE_AREA = 359.52 362.88 1555.20 2060.10
+export CORRELATOR_SITES = 1542
+export CORRELATOR_ROWS = 148
+endif
+export PAD_WEST_SPREAD = 1
+export SPARE_CELLS ?= 1
+endif
+
 # placement
 export PLACE_DENSITY = 0.62
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DESIGN_DIR)/region_members.tcl

@@ -39,7 +39,12 @@ lappend west_pads smp_valid smp_clk
 foreach bit {0 1 2 3 4 5 6 7} { lappend west_pads smp_i_$bit }
 lappend west_pads iovdd_west iovss_west
 # Packed from the south corner at 85 um, so that the sample group is centred where the correlator meets the macro stack.
-place_pad_group IO_WEST $row_start [expr {$row_start + 85.0 * [llength $west_pads]}] $west_pads
+# A compact die has no room to spare on the west side, so its pads spread over the whole row.
+if {[info exists ::env(PAD_WEST_SPREAD)] && $::env(PAD_WEST_SPREAD)} {
+  place_pad_group IO_WEST $row_start [expr {$die_height - $row_start}] $west_pads
+} else {
+  place_pad_group IO_WEST $row_start [expr {$row_start + 85.0 * [llength $west_pads]}] $west_pads
+}
 
 # east: core and i/o pairs low, report bus above with its clock in the middle
 set east_pads {vdd_east vss_east iovdd_east iovss_east rpt_data_0 rpt_data_1 rpt_data_2 rpt_data_3 rpt_valid}

@@ -5,8 +5,14 @@ set site [[lindex [$block getRows] 0] getSite]
 # correlator region
 # The delay line, adder trees, energy and CFAR are kept in the south-west corner, between the sample pads and the
 # core clock's trunk along the south edge. The region is a guide: other cells may share it.
-set width [expr {1355 * [$site getWidth]}]
-set height [expr {212 * [$site getHeight]}]
+set sites 1355
+set rows 212
+if {[info exists ::env(CORRELATOR_SITES)]} {
+  set sites $::env(CORRELATOR_SITES)
+  set rows $::env(CORRELATOR_ROWS)
+}
+set width [expr {$sites * [$site getWidth]}]
+set height [expr {$rows * [$site getHeight]}]
 set region [odb::dbRegion_create $block correlator]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$core xMin] + $width}] [expr {[$core yMin] + $height}]
