@@ -27,6 +27,7 @@ low-power-chip: low-power-route
 # whole build of release 2.0 and its checks, in the manner of make signoff
 LP_CHECKS = pin-list lp-signoff-run scan-shift scan-shift-gate-bad bist-netlist xprop-netlist clock-tree \
 	clock-tree-gate-bad macro-pins current-density lp-corner-fast lp-corner-slow lp-corner-power lp-corner-power-bad \
+	lp-peak-typ lp-peak-fast lp-peak-power lp-peak-power-bad \
 	latency check-floorplan views checkout-unchanged
 # The floorplan check reads the variant's placed database, as for release 1.1.
 LP_ENV = FLOW_VARIANT=$(LP_VARIANT) FINAL_RESULTS=$(LP_RESULTS) FINAL_ODB=$(LP_RESULTS)/6_final.odb \
