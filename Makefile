@@ -86,3 +86,5 @@ include eco/eco.mk
 include power/power.mk
 include power/low_power.mk
 include power/breakdown.mk
+include power/peak.mk
+include power/compact.mk

@@ -126,7 +126,18 @@ dict for {name members} $domains {
       lset heads $chain [concat [lindex $heads $chain] [lrange $rising $first $last]]
     }
   } elseif {[llength $rising] > 0} {
-    set chain [band_of [lindex $rising [expr {[llength $rising] / 2}] 4] $band_floor]
+    # A chain ends on one small domain at most, since two clock trees in a row at a chain's end put a lockup latch
+    # between side clocks that the flow then times in functional mode. The later domain takes the nearest free chain.
+    set band [band_of [lindex $rising [expr {[llength $rising] / 2}] 4] $band_floor]
+    set chain $band
+    for {set step 1} {[llength [lindex $tails $chain]] > 0 && $step < $chain_count} {incr step} {
+      foreach candidate [list [expr {$band - $step}] [expr {$band + $step}]] {
+        if {$candidate >= 0 && $candidate < $chain_count && [llength [lindex $tails $candidate]] == 0} {
+          set chain $candidate
+          break
+        }
+      }
+    }
     lset tails $chain [concat [lindex $tails $chain] $rising]
   }
 }

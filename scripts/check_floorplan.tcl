@@ -70,13 +70,45 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "core %.2f x %.2f um, aspect %.3f, cells %d (%.0f um2), macros %d (%.0f um2), utilization %.1f%%" \
   $core_width $core_height $aspect [llength $cells] $cell_area [llength $macros] $macro_area [expr {100 * $utilization}]]
-if {$aspect < 1.6 || $aspect > 1.8} {
-  fail [format "core aspect %.3f is outside 1.6 to 1.8" $aspect]
+
+# bars
+# Release 3.0 has an outline of its own, and FLOORPLAN_BARS=compact holds it to that. Every other release keeps
+# release 1.1's bars.
+set bars [dict create aspect {1.6 1.8} utilization {0.48 0.58} east_column 320.0 region_width {600.0 700.0} \
+  region_height {700.0 850.0} die_width {} die_height {} die_area {}]
+if {[info exists ::env(FLOORPLAN_BARS)] && $::env(FLOORPLAN_BARS) eq "compact"} {
+  set bars [dict create aspect {1.35 1.9} utilization {0.62 0.74} east_column 200.0 region_width {500.0 800.0} \
+    region_height {500.0 800.0} die_width {1760.0 1937.0} die_height {2400.0 2642.0} die_area 4650000.0]
+  puts "release 3.0 bars"
+}
+
+set die_height [um [$die dy]]
+if {[dict get $bars die_width] ne ""} {
+  lassign [dict get $bars die_width] low high
+  if {$die_width < $low || $die_width > $high} {
+    fail [format "die width %.2f um is outside %.0f to %.0f um" $die_width $low $high]
+  }
+  lassign [dict get $bars die_height] low high
+  if {$die_height < $low || $die_height > $high} {
+    fail [format "die height %.2f um is outside %.0f to %.0f um" $die_height $low $high]
+  }
+  set die_area [expr {$die_width * $die_height}]
+  if {$die_area > [dict get $bars die_area]} {
+    fail [format "die area %.0f um2 is over %.0f um2" $die_area [dict get $bars die_area]]
+  } else {
+    pass [format "die %.2f x %.2f um, %.0f um2" $die_width $die_height $die_area]
+  }
+}
+lassign [dict get $bars aspect] low high
+if {$aspect < $low || $aspect > $high} {
+  fail [format "core aspect %.3f is outside %.2f to %.2f" $aspect $low $high]
 } else {
   pass [format "core aspect %.3f" $aspect]
 }
-if {$utilization < 0.48 || $utilization > 0.58} {
-  fail [format "utilization %.1f%% is outside 48%% to 58%%" [expr {100 * $utilization}]]
+lassign [dict get $bars utilization] low high
+if {$utilization < $low || $utilization > $high} {
+  fail [format "utilization %.1f%% is outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] \
+    [expr {100 * $high}]]
 } else {
   pass [format "utilization %.1f%%" [expr {100 * $utilization}]]
 }
@@ -218,8 +250,8 @@ puts [format "west column %.2f um, stack %.2f um wide, east column %.2f um" $wes
 if {$west_column < 40.0 || $west_column > 45.0} {
   fail [format "west column of %.2f um, not about 40 um" $west_column]
 }
-if {$east_column < 320.0} {
-  fail [format "east column of %.2f um, under 320 um" $east_column]
+if {$east_column < [dict get $bars east_column]} {
+  fail [format "east column of %.2f um, under %.0f um" $east_column [dict get $bars east_column]]
 }
 
 # correlator region
@@ -245,8 +277,11 @@ if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
   if {[$box xMin] != [$core xMin] || [$box yMin] != [$core yMin]} {
     fail "the correlator region is not in the south-west corner of the core"
   }
-  if {$width < 600.0 || $width > 700.0 || $height < 700.0 || $height > 850.0} {
-    fail [format "the correlator region is %.2f x %.2f um, not about 650 x 750 um" $width $height]
+  lassign [dict get $bars region_width] low_width high_width
+  lassign [dict get $bars region_height] low_height high_height
+  if {$width < $low_width || $width > $high_width || $height < $low_height || $height > $high_height} {
+    fail [format "the correlator region is %.2f x %.2f um, outside %.0f to %.0f x %.0f to %.0f um" $width $height \
+      $low_width $high_width $low_height $high_height]
   }
   set inside 0
   set total 0

@@ -64,7 +64,7 @@ current-density-bad:
 
 # pin list against the specification's pin table and the committed list
 PIN_LIST ?= $(CHECK_WORK)/meilen_bd_pins.csv
-PIN_LIST_COMMITTED = doc/meilen_bd_pins.csv
+PIN_LIST_COMMITTED ?= doc/meilen_bd_pins.csv
 PINS_ENV = PINS_SPEC=doc/specification.rst
 
 pin-list:
