@@ -57,11 +57,11 @@ export TAPCELL_TCL = $(FLOW_DESIGN_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DESIGN_DIR)/pdn.tcl
 
 # release 3.0 outline
-# The compact variants take one of the floorplan study's outlines (COMPACT_OUTLINE), with the west pads spread over
+# The compact variants take one of the floorplan study's outlines (COMPACT_OUTLINE, c for release 3.0), with the west pads spread over
 # the whole side and a correlator region shaped to the field below the macro stack. Core edges sit on the site and
 # row grid, about 360 um inside the die on every side.
 ifneq ($(filter low_power_compact%,$(FLOW_VARIANT)),)
-COMPACT_OUTLINE ?= b
+COMPACT_OUTLINE ?= c
 ifeq ($(COMPACT_OUTLINE),a)
 export DIE_AREA = 0 0 1780 2612
 export CORE_AREA = 359.52 362.88 1419.36 2249.10

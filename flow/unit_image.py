@@ -129,6 +129,20 @@ for name, box in sorted(macros):
     label = parts[-2] if len(parts) > 2 else name
     drawing.text((left + right) / 2, (top + bottom) / 2 + 5, label, size=13, anchor="middle")
 
+# global route overflow
+# CONGESTION_REPORT names the router's congestion report, and each overflowing gcell is drawn in red.
+congested = 0
+if os.environ.get("CONGESTION_REPORT"):
+    with open(os.environ["CONGESTION_REPORT"]) as report:
+        for line in report:
+            found = re.search(r"bbox = \(\s*([\d.]+),\s*([\d.]+)\)\s*-\s*\(\s*([\d.]+),\s*([\d.]+)\)", line)
+            if found:
+                x0, y0, x1, y1 = (float(value) * units for value in found.groups())
+                left, bottom = to_picture(x0, y0)
+                right, top = to_picture(x1, y1)
+                drawing.box(left - 1, top - 1, right + 1, bottom + 1, outline="#e00000", width=1.5)
+                congested += 1
+
 # legend
 drawing.text(panel, title_height + 12, "standard cells", size=13, bold=True)
 entries = [(rgb, f"{name} ({counts[index]})") for index, (name, rgb) in enumerate(classes[:physical + 1])]
@@ -139,6 +153,8 @@ source = os.path.join(os.path.basename(os.path.dirname(os.path.abspath(odb_path)
 drawing.text(panel, bottom + 22, f"from {source}", size=11, colour="#505050")
 drawing.text(panel, bottom + 38, f"{UM_PER_PIXEL:g} um a pixel", size=11, colour="#505050")
 drawing.text(panel, bottom + 54, "supplies and signal routing not drawn", size=11, colour="#505050")
+if os.environ.get("CONGESTION_REPORT"):
+    drawing.text(panel, bottom + 70, f"{congested} gcells over capacity in red", size=11, colour="#e00000")
 
 tool = drawing.save(output)
 if tool is None:

@@ -77,7 +77,7 @@ puts [format "core %.2f x %.2f um, aspect %.3f, cells %d (%.0f um2), macros %d (
 set bars [dict create aspect {1.6 1.8} utilization {0.48 0.58} east_column 320.0 region_width {600.0 700.0} \
   region_height {700.0 850.0} die_width {} die_height {} die_area {}]
 if {[info exists ::env(FLOORPLAN_BARS)] && $::env(FLOORPLAN_BARS) eq "compact"} {
-  set bars [dict create aspect {1.35 1.9} utilization {0.62 0.74} east_column 200.0 region_width {500.0 800.0} \
+  set bars [dict create aspect {1.35 1.9} utilization {0.62 0.74} east_column 264.0 region_width {500.0 800.0} \
     region_height {500.0 800.0} die_width {1760.0 1937.0} die_height {2400.0 2642.0} die_area 4650000.0]
   puts "release 3.0 bars"
 }
