@@ -57,9 +57,9 @@ export TAPCELL_TCL = $(FLOW_DESIGN_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DESIGN_DIR)/pdn.tcl
 
 # release 3.0 outline
-# The compact variants take one of the floorplan study's outlines (COMPACT_OUTLINE, c for release 3.0), with the west pads spread over
-# the whole side and a correlator region shaped to the field below the macro stack. Core edges sit on the site and
-# row grid, about 360 um inside the die on every side.
+# The compact variants take one of the floorplan study's outlines (COMPACT_OUTLINE, c for release 3.0), with the west
+# pads spread over the whole side and a correlator region shaped to the field below the macro stack. Core edges sit on
+# the site and row grid, about 360 um inside the die on every side.
 ifneq ($(filter low_power_compact%,$(FLOW_VARIANT)),)
 COMPACT_OUTLINE ?= c
 ifeq ($(COMPACT_OUTLINE),a)
