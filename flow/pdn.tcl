@@ -16,8 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# A core of another size gets pitches that end its straps 13.6 um from both edges (PDN_PITCH_VERTICAL and
+# PDN_PITCH_HORIZONTAL).
+set vertical_pitch 75.6
+set horizontal_pitch 75.6
+if {[info exists ::env(PDN_PITCH_VERTICAL)]} {
+  set vertical_pitch $::env(PDN_PITCH_VERTICAL)
+  set horizontal_pitch $::env(PDN_PITCH_HORIZONTAL)
+}
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $vertical_pitch -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch $horizontal_pitch -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
