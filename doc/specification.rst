@@ -738,3 +738,156 @@ belongs to the core clock domain for ordering, so neighbours behind and ahead
 of a gate need no lockup latch. Both are balanced to the same target, and at
 the fast corner the gate's smaller delay moves their skew. The flow's scan
 shift hold step repairs that at both corners, and sign-off times it.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's function, gates and tree on a smaller die, for a
+cheaper part with the same package pinout. Its sources are release 2.0's copy
+(``make lp-src``), unchanged. The goal is sign-off's ``die_area_um2`` of at
+most 4,650,000 um\ :sup:`2`, 15% below release 2.0's 5,477,776 um\ :sup:`2`,
+with every other target of release 2.0 held, ``power_mw`` of at most 80.0 mW
+included. Release 3.0 replaces the outline requirements of releases 1.1 to 2.0
+(the die, 53% utilization, a core aspect of about 1.7, the macro places and
+the bond coordinates) with its own. The other releases keep theirs. Release
+3.0 is built in the flow variants ``low_power_compact`` and
+``low_power_compact_eco``, which match ``low_power%`` and so take release
+2.0's flow settings, and its outline is set under a condition of its own.
+
+Outline
+~~~~~~~
+
+Each end of a pad row takes 70 um of seal-ring offset, 70 um of bond pad and a
+180 um corner cell, 320 um in all. The west side's 22 pads of 80 um therefore
+need a die at least 2,400 um tall, and the north side's 14 pads a die at least
+1,760 um wide. With the area goal that leaves a window of 1,760 to 1,937 um in
+width and 2,400 to 2,642 um in height. The core keeps release 2.0's margin of
+about 360 um on each side, so a die at the goal holds a core of about
+2.0 mm\ :sup:`2`.
+
+Release 2.0 has 754,785 um\ :sup:`2` of standard cells and
+607,602 um\ :sup:`2` of macros, 1,362,405 um\ :sup:`2` in all. Three outlines
+of the window were placed and routed globally (run record Floorplan study for
+release 3.0). The tall one overflowed at the history channels' mouths, where
+the estimator in a 235 um east column drew the history buses round the stack,
+and the middle one failed its incremental route after repair at the same
+place. The wide outline routed clean and is release 3.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+   * - Die
+     - 1,916 x 2,426 um (4,648,216 um\ :sup:`2`)
+   * - Core
+     - 359.52, 362.88 to 1,555.20, 2,060.10 um, 1,195.68 x 1,697.22 um
+       (2,491 sites by 449 rows, 2.029 mm\ :sup:`2`), aspect 1.42
+   * - Utilization (standard cells and macros over the core)
+     - about 67% routed, 63.1% placed
+   * - Macro stack
+     - release 2.0's order and orientations, 40.32 um from the west core
+       edge, ``u_rfifo`` 18 rows under the north core edge, down to
+       ``u_chist_even`` at y = 941.22 um
+   * - East column
+     - 370.88 um
+   * - Correlator region
+     - 740.16 x 559.44 um (1,542 sites by 148 rows) in the south-west corner,
+       under the stack
+   * - Floorplan check
+     - die inside the window and at most 4,650,000 um\ :sup:`2`, aspect 1.35
+       to 1.9, utilization 62% to 74%, east column at least 264 um,
+       correlator region 500 to 800 um on each side
+
+The standard cells outside the macros and their keep-outs sit at about 54%
+density. The macro places follow from the stack's rows, as in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left
+   * - ``u_rfifo``
+     - MX
+     - 399.84, 1,871.10 um
+   * - ``u_cand1``
+     - R0
+     - 399.84, 1,750.14 um
+   * - ``u_cand0``
+     - MX
+     - 399.84, 1,561.14 um
+   * - ``u_shist1``
+     - R0
+     - 399.84, 1,440.18 um
+   * - ``u_shist0``
+     - MX
+     - 399.84, 1,251.18 um
+   * - ``u_chist_odd``
+     - R0
+     - 399.84, 1,130.22 um
+   * - ``u_chist_even``
+     - MX
+     - 399.84, 941.22 um
+
+Pad ring
+~~~~~~~~
+
+The same 57 pads stand on the same sides in the same order, with the same
+cells and supplies, and ``clk`` in the south side's east corner slot. The west
+pads are spread over the whole row at about 81.2 um, since 22 pads leave only
+about 26 um to spare on a side 2,426 um long. The other sides are spread as in
+release 1.1, north at about 91.1 um and east at about 127.6 um. The pin list
+``doc/meilen_bd_compact_pins.csv`` is generated from the final layout and
+equals release 1.1's in every column but the bond coordinates
+(``make compact-pin-list``).
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 2.0's structure and strap width. The TopMetal1 and
+TopMetal2 pitches are set so that the straps end 13.6 um from both core edges,
+77.9 um for the 16 vertical straps and 75.91 um for the 23 horizontal ones,
+against 75.6 um in release 2.0. Release 2.0 drops 0.52% at the workload's
+62.36 mW and 0.68% at the sustained 85.05 mW, and its worst current stands at
+40.1% of the bar. The same current on a core 19% shorter passes through fewer
+horizontal straps, each shorter, so both figures are expected to stay well
+inside the bars of 1.6% and 70% of the DC limit. They are measured at the
+typical, fast and slow corners and at the fast corner's sustained power.
+
+Clock
+~~~~~
+
+The clock is release 2.0's scheme, with the trunk of ``sg13g2_buf_16``
+repeaters, gates copied into each tap zone and fed ahead of the tap's delay
+buffers, and a tree of ``sg13g2_buf_8`` without dummy loads. The shorter core
+shortens the trunk to 7 nodes along the south edge and 11 up the east column,
+with 16 taps. The limits are insertion at most 3.5 ns and skew at most
+0.6 ns at the three corners over every register behind a gate.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed for later metal-only changes, about 1% of the standard
+cell area in groups of common gates and one scan flip-flop, on a regular grid
+over the rows that no macro or halo covers. Each group has its own tie cells,
+which hold every input and the flip-flop's clock, and every output is left
+open. The instances are named ``spare_`` so that the scan chain script, the
+flow's checks and the floorplan check's count of flip-flops without scan can
+leave them out. Their supply pins are connected before they are marked
+``dont_touch`` to keep them through repair and the ECO, because the grid's
+connect step skips kept cells. ``doc/meilen_bd_compact_spares.csv`` lists each
+spare with its cell and place, generated from the final layout.
+
+Peak load
+~~~~~~~~~
+
+The workload keeps the correlator's gates open in 0.411 of the cycles. At the
+sustained 100 Msps they are open in 0.727, and the logic, pads and SRAMs work
+harder as well. The power at the sustained rate is measured over the
+workload run's saturated interval (16,777 to 78,225 ns, every sample clock
+carrying a valid sample) at the typical and fast corners on the final layout,
+and IR drop and current density are run at the fast corner's sustained power
+against the same bars. Release 2.0 gives 85.05 mW at the typical corner and
+105.63 mW at the fast corner there, 1.36 times its workload figures, so the
+factor of 1.25 in the bars does not cover the sustained case by itself.
