@@ -84,6 +84,7 @@ export PDN_PITCH_HORIZONTAL = 75.91
 endif
 export PAD_WEST_SPREAD = 1
 export SPARE_CELLS ?= 1
+export ECO_SCAN_EN_HOLD = 1
 endif
 
 # placement

@@ -20,6 +20,12 @@ set_propagated_clock [all_clocks]
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 set_false_path -setup -from [get_clocks core_clk] -to [get_clocks rpt_div_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rpt_div_clk]
+# In scan shift scan_en arrives with the clock edge, and its hold into the scan enables of the core registers binds.
+# The functional constraints hold it constant, so ECO_SCAN_EN_HOLD gives it the scan shift mode's minimum arrival on
+# core_clk, whose tree those registers share in both modes, and the hold repair below then sees those paths.
+if {[info exists ::env(ECO_SCAN_EN_HOLD)] && $::env(ECO_SCAN_EN_HOLD)} {
+  set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_touch [get_nets -of_objects [get_pins -hierarchical */u_macro/A_DOUT*]]
 # The delay chains of the scan shift hold step and the report pins look like spare buffers to the func repair, which
