@@ -314,3 +314,76 @@ Where that test or run does not exist yet, the last column says so.
        state, one in mid-traffic, releases at three phases of the core
        clock), gate-level simulation on the final netlist from random
        states, and sign-off's gating checks at the slow and fast corners.
+   * - DR-28
+     - Release 3.0, pad ring fit. Each end of a pad row takes 70 um of
+       seal-ring offset, 70 um of bond pad and a 180 um corner cell. An
+       outline 2,200 um tall leaves 1,560 um for the west side's 22 pads of
+       80 um, which need 1,760 um.
+     - serious
+     - Every outline of the study lies in a window of 1,760 to 1,937 um in
+       width and 2,400 to 2,642 um in height, and is placed with the whole
+       pad ring.
+     - The floorplan study's three outlines, each placed with all 57 pads;
+       the floorplan check's window bars on the placed and final databases;
+       ``make compact-pin-list`` against release 1.1's list, and
+       ``compact-pin-list-bad`` failing on two swapped pads.
+   * - DR-29
+     - Release 3.0, outline bars. Holding every target of release 2.0 would
+       keep 53% utilization and a 320 um east column, and the floorplan
+       check would fail a compact layout at about 67% and 371 um.
+     - serious
+     - Release 3.0 replaces the outline requirements with its own, and the
+       floorplan check takes release 3.0's bars with ``FLOORPLAN_BARS`` set
+       to ``compact``. Every other release keeps release 1.1's bars.
+     - The floorplan check on release 3.0's placed and final databases,
+       ``check-floorplan-compact-bad`` failing on a die grown by 100 um, and
+       the check on release 2.0's layout with its own bars.
+   * - DR-30
+     - Release 3.0, variant name. A variant named ``compact`` misses the
+       ``low_power%`` settings, so it would build the ungated RTL with a
+       ``buf_16`` tree and dummy loads, about 87.8 mW, and a netlist that
+       differs from release 2.0's design.
+     - serious
+     - Variants ``low_power_compact`` and ``low_power_compact_eco``, with the
+       outline under a condition of their own.
+     - Sign-off's equivalence and ``power_mw`` on release 3.0's layout, and
+       the clock-tree check's count of registers behind gates.
+   * - DR-31
+     - Release 3.0, spare flip-flops and kept cells. The scan chain script
+       collects every ``sg13g2_sdf*`` instance by its clock net, so a spare
+       flop with a tied clock would become a domain at the end of a chain
+       that never shifts. Kept cells are skipped by the grid's connect step,
+       which left supply pins on no net in an earlier run.
+     - serious
+     - Spares are named ``spare_`` and the scan chain script, the flow's
+       checks and the floorplan check skip that prefix. Their supplies are
+       connected before they are marked ``dont_touch``.
+     - Gate-level scan shift through all eight chains on the final netlist,
+       the flow's supply check, LVS, and ``make spare-cells`` (each input
+       tied, each output open) with ``spare-cells-bad``.
+   * - DR-32
+     - Release 3.0, IR bar. A plan that holds IR drop to 1.6% at 1.25 times
+       the power is stricter than the limit, which is 1.6% at the measured
+       power and 2% at 1.25 times it.
+     - minor
+     - The specification states the limit as 1.6% at the measured power.
+     - Sign-off's IR drop and the corner runs.
+   * - DR-33
+     - Release 3.0, peak load. An estimate of the sustained rate that counts
+       only the correlator's clock pins misses its data and logic power,
+       which rises with the gates' duty from 0.411 to 0.727.
+     - minor
+     - Power at sustained 100 Msps is measured over the workload's saturated
+       interval at the typical and fast corners for releases 2.0 and 3.0, and
+       IR drop and current density are run at the fast corner's figure.
+     - ``make lp-peak-typ``, ``lp-peak-fast`` and ``cp-peak``, recorded in
+       the run records Peak load of release 2.0 and Release 3.0.
+   * - DR-34
+     - Release 3.0, plan figures. There are six history and candidate
+       macros, not five, and the standard-cell density outside the macros is
+       about 54%, not 60%. A rotated macro turns its Metal4 supply pins
+       parallel to the Metal5 straps.
+     - minor
+     - The figures are corrected, and the macros stay in R0 or MX.
+     - The floorplan study's record and the floorplan check's orientation
+       test.
