@@ -766,7 +766,7 @@ about 360 um on each side, so a die at the goal holds a core of about
 2.0 mm\ :sup:`2`.
 
 Release 2.0 has 754,785 um\ :sup:`2` of standard cells and
-607,602 um\ :sup:`2` of macros, 1,362,405 um\ :sup:`2` in all. Three outlines
+607,602 um\ :sup:`2` of macros, 1,362,387 um\ :sup:`2` in all. Three outlines
 of the window were placed and routed globally (run record Floorplan study for
 release 3.0). The tall one overflowed at the history channels' mouths, where
 the estimator in a 235 um east column drew the history buses round the stack,
@@ -781,14 +781,14 @@ place. The wide outline routed clean and is release 3.0's.
    * - Die
      - 1,916 x 2,426 um (4,648,216 um\ :sup:`2`)
    * - Core
-     - 359.52, 362.88 to 1,555.20, 2,060.10 um, 1,195.68 x 1,697.22 um
-       (2,491 sites by 449 rows, 2.029 mm\ :sup:`2`), aspect 1.42
+     - 359.52, 362.88 to 1,555.20, 2,063.88 um, 1,195.68 x 1,701.00 um
+       (2,491 sites by 450 rows, 2.034 mm\ :sup:`2`), aspect 1.42
    * - Utilization (standard cells and macros over the core)
      - about 67% routed, 63.1% placed
    * - Macro stack
      - release 2.0's order and orientations, 40.32 um from the west core
        edge, ``u_rfifo`` 18 rows under the north core edge, down to
-       ``u_chist_even`` at y = 941.22 um
+       ``u_chist_even`` at y = 945.00 um
    * - East column
      - 370.88 um
    * - Correlator region
@@ -801,6 +801,10 @@ place. The wide outline routed clean and is release 3.0's.
 
 The standard cells outside the macros and their keep-outs sit at about 54%
 density. The macro places follow from the stack's rows, as in release 2.0.
+The core has an even number of rows, so that every MX macro sits on an even
+row and faces an R0 row. The study's outline c had 449 rows, which put the
+four MX macros on odd rows with an MX row, and its NWell, 1.7 um from the
+SRAM's. The floorplan check fails a north pin edge that faces an MX row.
 
 .. list-table::
    :header-rows: 1
@@ -810,25 +814,25 @@ density. The macro places follow from the stack's rows, as in release 2.0.
      - Lower left
    * - ``u_rfifo``
      - MX
-     - 399.84, 1,871.10 um
+     - 399.84, 1,874.88 um
    * - ``u_cand1``
      - R0
-     - 399.84, 1,750.14 um
+     - 399.84, 1,753.92 um
    * - ``u_cand0``
      - MX
-     - 399.84, 1,561.14 um
+     - 399.84, 1,564.92 um
    * - ``u_shist1``
      - R0
-     - 399.84, 1,440.18 um
+     - 399.84, 1,443.96 um
    * - ``u_shist0``
      - MX
-     - 399.84, 1,251.18 um
+     - 399.84, 1,254.96 um
    * - ``u_chist_odd``
      - R0
-     - 399.84, 1,130.22 um
+     - 399.84, 1,134.00 um
    * - ``u_chist_even``
      - MX
-     - 399.84, 941.22 um
+     - 399.84, 945.00 um
 
 Pad ring
 ~~~~~~~~
@@ -847,13 +851,18 @@ Power grid
 
 The grid keeps release 2.0's structure and strap width. The TopMetal1 and
 TopMetal2 pitches are set so that the straps end 13.6 um from both core edges,
-77.9 um for the 16 vertical straps and 75.91 um for the 23 horizontal ones,
-against 75.6 um in release 2.0. Release 2.0 drops 0.52% at the workload's
-62.36 mW and 0.68% at the sustained 85.05 mW, and its worst current stands at
-40.1% of the bar. The same current on a core 19% shorter passes through fewer
-horizontal straps, each shorter, so both figures are expected to stay well
-inside the bars of 1.6% and 70% of the DC limit. They are measured at the
-typical, fast and slow corners and at the fast corner's sustained power.
+77.9 um for the 16 vertical straps and 76.08 um for the 23 horizontal ones,
+against 75.6 um in release 2.0. The bars are 1.6% of drop at the measured
+power, and 70% of the DC limit with the measured currents scaled by 1.25.
+
+The current is no lower for the smaller core. Power per core area rises by
+1.26 times, the 23 horizontal straps each carry about 1.22 times the current
+of release 2.0's 28, and the cells along each Metal1 rail are about 1.4 times
+denser. Release 2.0's worst current was 40.1% of the bar at the workload's
+62.36 mW and 71.8% at the fast corner's sustained 105.63 mW, both on a VSS
+Metal1 rail. Scaled by those ratios, release 3.0's fast sustained case could
+reach the bar, so it is measured on the first routed layout, and the vertical
+pitch over the densest rows is the first thing to tighten if it fails.
 
 Clock
 ~~~~~

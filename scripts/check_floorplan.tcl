@@ -236,6 +236,22 @@ foreach wrapper $sram_order face $sram_faces {
   if {$depth < 60.0} {
     fail [format "%s has %.2f um of rows in front of its pins, under 60 um" $wrapper $depth]
   }
+
+  # An MX row in front of a north pin edge puts the cells' NWell 1.7 um from the SRAM's, under NW.b1's 1.8 um.
+  if {$facing eq "north"} {
+    set front ""
+    foreach row [$block getRows] {
+      set low [um [[$row getBBox] yMin]]
+      if {$low >= $edge - 0.001 && $low < $edge + $row_height && [um [[$row getBBox] xMin]] <= $left + 0.5} {
+        set front $row
+      }
+    }
+    if {$front eq ""} {
+      fail "$wrapper has no row in front of its pin edge"
+    } elseif {[$front getOrient] ne "R0"} {
+      fail "$wrapper faces a row placed [$front getOrient], not R0"
+    }
+  }
 }
 
 set stack_left [um [[[lindex $macros 0] getBBox] xMin]]
