@@ -56,10 +56,13 @@ FINAL_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(FINAL_VARIANT)
 SIGNOFF_OUT ?= build/signoff/full
 FINAL_CHECKS = pin-list signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
 	check-floorplan views checkout-unchanged
+# Releases 1.1 and 1.2 keep the leaf buffer that the balance step left without a load when it joined u_rfifo's BIST
+# clock pin to its functional one, so their targets let that one cell pass the clock-tree check.
+UNLOADED_KNOWN = clkbuf_1_0__f_clock_tap_channel_0_1_out
 FINAL_ENV = FINAL_ODB=$(FINAL_RESULTS)/6_final.odb CTS_ODB=$(FINAL_RESULTS)/6_final.odb \
 	CLOCK_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics MACRO_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	IR_DIR=$(SIGNOFF_OUT)/ir DENSITY_PICTURES=$(PICTURES) NETLIST=$(FINAL_RESULTS)/6_final.v \
-	SCAN_LOG=$(FLOW_LOGS)/4_1_cts.log
+	SCAN_LOG=$(FLOW_LOGS)/4_1_cts.log CLOCK_UNLOADED_KNOWN=$(UNLOADED_KNOWN)
 
 .PHONY: signoff signoff-run scan-shift bist-netlist xprop-netlist latency
 

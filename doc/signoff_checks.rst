@@ -24,7 +24,8 @@ expected message.
        SRAMs at the slow, typical and fast corners, SPEF per corner when
        ``CLOCK_SPEF_DIR`` is given (else placement estimates)
      - insertion delay 3.5 ns, skew 0.6 ns, macro A_CLK no later than its
-       capture registers
+       capture registers, no unloaded clock cell, parasitics on every net
+       with a load when a SPEF is read
    * - ``macro-pins``
      - ``6_final.odb``, the SDC, slow-corner Liberty, ``MACRO_SPEF`` when
        given
@@ -61,6 +62,22 @@ The bad case moves ``u_rfifo``'s clock pins behind four delay cells. The
 check then fails at every corner, at the slow corner with 5.357 ns of
 insertion and the macro clock 2.232 ns after ``u_rpt_fifo``'s capture
 registers.
+
+A SPEF is read through ``scripts/read_parasitics.tcl``, which the macro pins
+check uses too. The timer looks a SPEF name up through the module instances
+along its slashes, but the flow creates the clock gate copies and their delay
+buffers in the top module under names that keep the gate's slashes. Where that
+path names no module instance (the counters' gates, whose instances are
+``gen_count[N].u_count_gate``), the script escapes the slashes for the
+read and restores the names after it. With a SPEF, the check then fails at a
+corner where a SPEF name is not found (STA-1640 to STA-1657 in the corner's
+log) or where a net with a load has no parasitics or only part of them.
+Special nets (supplies and the pads' bond side) and nets without a load are
+not counted.
+
+Every cell on a clock network must drive a load. The tree builder's dummy
+loads (``clkload*``) are left out. ``CLOCK_UNLOADED_KNOWN`` lists cells that a
+target lets pass, and a listed cell that is not found unloaded fails.
 
 Registers behind a clock gate are found from each gate's output through
 buffers, inverters and delay cells. Each must be among the sinks with an
@@ -188,8 +205,20 @@ in ``build/checks/low_power``, and adds these.
    * - ``scan-shift-gate-bad``
      - A copy of the netlist with one gate's test enable tied low must stop
        the trace.
+   * - ``clock-tree``
+     - ``CLOCK_UNLOADED_KNOWN`` lets
+       ``clkbuf_1_0__f_clock_tap_channel_0_1_out`` pass, a leaf buffer that
+       the tree builder made for ``u_rfifo``'s A_BIST_CLK and that the join
+       of A_BIST_CLK to A_CLK left without a load. No other release's target
+       lists it, so the check fails on it in releases 1.1 and 1.2.
    * - ``clock-tree-gate-bad``
      - A gate behind four delay cells must break the insertion limit.
+   * - ``clock-tree-parasitics-bad``
+     - The clock root's net, renamed after extraction, must fail as a net
+       without parasitics.
+   * - ``clock-tree-unloaded-bad``
+     - A ``buf_8`` with no load on the clock root's net must fail, while the
+       known buffer passes.
    * - ``lp-corner-fast``, ``lp-corner-slow``
      - Sign-off's power and IR checks at that corner
        (``signoff/meilen_bd_low_power_corner.toml``), and the current density

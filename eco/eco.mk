@@ -75,7 +75,8 @@ ECO_ENV = FINAL_RESULTS=$(ECO_RESULTS_DIR) FINAL_ODB=$(ECO_RESULTS_DIR)/6_final.
 	CLOCK_SPEF_DIR=$(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics MACRO_SPEF=$(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	IR_DIR=$(ECO_SIGNOFF_OUT)/ir DENSITY_PICTURES=build/pictures/$(ECO_NAME) NETLIST=$(ECO_RESULTS_DIR)/6_final.v \
 	SCAN_LOG=$(ECO_LAYOUT_LOG) CHECK_WORK=build/checks/$(ECO_NAME) \
-	VIEWS_WORK=build/views/$(ECO_NAME) TB_BUILD=$(CURDIR)/build/tb/$(ECO_NAME) DESIGN_JSON=$(ECO_SRC)/design.json
+	VIEWS_WORK=build/views/$(ECO_NAME) TB_BUILD=$(CURDIR)/build/tb/$(ECO_NAME) DESIGN_JSON=$(ECO_SRC)/design.json \
+	CLOCK_UNLOADED_KNOWN=$(UNLOADED_KNOWN)
 
 .PHONY: eco-signoff eco-checks eco-signoff-run eco-bench
 

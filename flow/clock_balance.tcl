@@ -1,6 +1,12 @@
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
 
+# plain names for the gates' delay buffers, as flow/clock_trunk.tcl names the copies
+set plain_map {\\ "" \[ _ \] _ . _}
+if {[info exists ::env(CLOCK_FLAT_NAMES)] && $::env(CLOCK_FLAT_NAMES)} {
+  lappend plain_map / _
+}
+
 # Lists the register clock pins below a net, through the tree's buffers and inverters.
 proc clock_sinks {net} {
   set sinks {}
@@ -127,6 +133,32 @@ foreach inst [$block getInsts] {
 }
 puts "macro BIST clock pins joined to A_CLK: $joined"
 
+# A leaf that held only the moved pin is left with no load (clkbuf_1_0__f_clock_tap_channel_0_1_out in releases 1.1
+# to 2.0). With CLOCK_PRUNE_UNLOADED such tree buffers are removed, and so is a parent that this leaves without a load.
+if {[info exists ::env(CLOCK_PRUNE_UNLOADED)] && $::env(CLOCK_PRUNE_UNLOADED)} {
+  set pruned 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [llength [lsearch -all [lmap iterm [$output getITerms] {$iterm getIoType}] INPUT]] > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr pruned
+      set found 1
+    }
+  }
+  puts "clock tree buffers without a load removed: $pruned"
+}
+
 # taps and their registers
 set taps {}
 foreach inst [$block getInsts] {
@@ -179,7 +211,7 @@ for {set round 1} {$round <= 5} {incr round} {
         set above [$driver getInst]
         $clock_pin disconnect
         $clock_pin connect [[$above findITerm A] getNet]
-        if {[string match [string map {\\ "" \[ _ \] _ . _} $gate]_delay_* [$above getName]]} {
+        if {[string match [string map $plain_map $gate]_delay_* [$above getName]]} {
           set unused [[$above findITerm X] getNet]
           odb::dbInst_destroy $above
           odb::dbNet_destroy $unused
@@ -191,7 +223,7 @@ for {set round 1} {$round <= 5} {incr round} {
       if {$count < 1} {
         continue
       }
-      set plain [string map {\\ "" \[ _ \] _ . _} $gate]
+      set plain [string map $plain_map $gate]
       set input [$clock_pin getNet]
       lassign [$inst getLocation] x y
       for {set index 0} {$index < $count} {incr index} {

@@ -78,6 +78,14 @@ set geometry [dict create core_west [$core xMin] core_south [$core yMin] core_no
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set gate_zone [dict create]
 set gate_nets {}
+# The tree builder finds no net whose name holds an escaped bracket, and a dot reads as a divider in the parasitics,
+# so every gated net gets a plain name. The copies sit in the top module, where a slash reads as a path through module
+# instances that does not exist once a bracket or dot of the gate's path is replaced (the counters' gates), so
+# CLOCK_FLAT_NAMES replaces the slashes too.
+set plain_map {\\ "" \[ _ \] _ . _}
+if {[info exists ::env(CLOCK_FLAT_NAMES)] && $::env(CLOCK_FLAT_NAMES)} {
+  lappend plain_map / _
+}
 if {[info exists ::env(CLOCK_GATE_ZONES)] && $::env(CLOCK_GATE_ZONES)} {
   set gates {}
   foreach iterm [$root_net getITerms] {
@@ -94,9 +102,7 @@ if {[info exists ::env(CLOCK_GATE_ZONES)] && $::env(CLOCK_GATE_ZONES)} {
         dict lappend by_zone [clock_zone $x $y $geometry] $iterm
       }
     }
-    # The tree builder finds no net whose name holds an escaped bracket, and a dot reads as a divider in the parasitics,
-    # so every gated net gets a plain name.
-    set plain [string map {\\ "" \[ _ \] _ . _} [$gate getName]]
+    set plain [string map $plain_map [$gate getName]]
     set rtl_net [$output getNet]
     set first 1
     dict for {zone iterms} $by_zone {

@@ -111,6 +111,12 @@ export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.3
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+# Release 3.0's gate copies and delay buffers take names without slashes, so that the parasitics find every one, and
+# tree buffers that the macro clock pin join leaves without a load are removed. Earlier releases keep their layouts.
+ifneq ($(filter low_power_compact%,$(FLOW_VARIANT)),)
+export CLOCK_FLAT_NAMES = 1
+export CLOCK_PRUNE_UNLOADED = 1
+endif
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DESIGN_DIR)/route_pre.tcl

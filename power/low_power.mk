@@ -12,7 +12,7 @@ LP_SIGNOFF_OUT = build/signoff/low_power
 LP_CHECK_WORK = build/checks/low_power
 
 .PHONY: low-power-place low-power-route low-power-chip low-power-signoff low-power-checks lp-signoff-run lp-bench \
-	lp-ci-flow clock-tree-gate-bad scan-shift-gate-bad
+	lp-ci-flow clock-tree-gate-bad clock-tree-parasitics-bad clock-tree-unloaded-bad scan-shift-gate-bad
 
 low-power-place: lp-src
 	$(MAKE) --no-print-directory place $(LP_FLOW)
@@ -26,9 +26,13 @@ low-power-chip: low-power-route
 
 # whole build of release 2.0 and its checks, in the manner of make signoff
 LP_CHECKS = pin-list lp-signoff-run scan-shift scan-shift-gate-bad bist-netlist xprop-netlist clock-tree \
-	clock-tree-gate-bad macro-pins current-density lp-corner-fast lp-corner-slow lp-corner-power lp-corner-power-bad \
-	lp-peak-typ lp-peak-fast lp-peak-power lp-peak-power-bad \
+	clock-tree-gate-bad clock-tree-parasitics-bad clock-tree-unloaded-bad macro-pins current-density lp-corner-fast \
+	lp-corner-slow lp-corner-power lp-corner-power-bad lp-peak-typ lp-peak-fast lp-peak-power lp-peak-power-bad \
 	latency check-floorplan views checkout-unchanged
+# The tree builder hung u_rfifo's A_CLK and A_BIST_CLK on two leaf buffers of tap channel_0_1, and the balance step
+# joined A_BIST_CLK to A_CLK's net, which left the other leaf buffer with no load. Release 2.0's layout keeps it, so its
+# targets alone let this one cell pass the clock-tree check's unloaded cell test.
+LP_UNLOADED_KNOWN = clkbuf_1_0__f_clock_tap_channel_0_1_out
 # The floorplan check reads the variant's placed database, as for release 1.1.
 LP_ENV = FLOW_VARIANT=$(LP_VARIANT) FINAL_RESULTS=$(LP_RESULTS) FINAL_ODB=$(LP_RESULTS)/6_final.odb \
 	CTS_ODB=$(LP_RESULTS)/6_final.odb FLOORPLAN_REGION_ODB=$(LP_PLACE_RESULTS)/3_place.odb \
@@ -36,7 +40,8 @@ LP_ENV = FLOW_VARIANT=$(LP_VARIANT) FINAL_RESULTS=$(LP_RESULTS) FINAL_ODB=$(LP_R
 	MACRO_SPEF=$(CURDIR)/$(LP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef IR_DIR=$(LP_SIGNOFF_OUT)/ir \
 	DENSITY_PICTURES=build/pictures/$(LP_VARIANT) NETLIST=$(LP_RESULTS)/6_final.v \
 	SCAN_LOG=$(FLOW_WORK)/logs/ihp-sg13g2/meilen_bd/$(LP_VARIANT)/4_1_cts.log CHECK_WORK=$(LP_CHECK_WORK) \
-	VIEWS_WORK=build/views/$(LP_VARIANT) TB_BUILD=$(CURDIR)/build/tb/$(LP_VARIANT) DESIGN_JSON=$(LP_SRC)/design.json
+	VIEWS_WORK=build/views/$(LP_VARIANT) TB_BUILD=$(CURDIR)/build/tb/$(LP_VARIANT) DESIGN_JSON=$(LP_SRC)/design.json \
+	CLOCK_UNLOADED_KNOWN=$(LP_UNLOADED_KNOWN)
 
 low-power-signoff:
 	$(MAKE) --no-print-directory checkout-status CHECK_WORK=$(LP_CHECK_WORK)
@@ -68,6 +73,27 @@ clock-tree-gate-bad: sram-views
 		tclsh scripts/check_clock_tree.tcl > $(LP_CHECK_WORK)/clock_tree_bad.log 2>&1
 	cat $(LP_CHECK_WORK)/clock_tree_bad.log
 	grep -q "^FAIL: slow_1p08V_125C insertion delay" $(LP_CHECK_WORK)/clock_tree_bad.log
+
+# a tree net renamed after extraction must leave a net without parasitics
+clock-tree-parasitics-bad: sram-views
+	mkdir -p $(LP_CHECK_WORK)
+	! $(CLOCK_ENV) CLOCK_ODB=$(LP_RESULTS)/6_final.odb CLOCK_WORK=$(LP_CHECK_WORK)/clock_tree_parasitics_bad \
+		CLOCK_SPEF_DIR=$(CURDIR)/$(LP_SIGNOFF_OUT)/parasitics CLOCK_UNLOADED_KNOWN=$(LP_UNLOADED_KNOWN) \
+		CLOCK_CASE=tests/cases/clock_tree_renamed_net.tcl \
+		tclsh scripts/check_clock_tree.tcl > $(LP_CHECK_WORK)/clock_tree_parasitics_bad.log 2>&1
+	cat $(LP_CHECK_WORK)/clock_tree_parasitics_bad.log
+	grep -q "^FAIL: slow_1p08V_125C nets with a load and no parasitics: 1, among them case_renamed_net" \
+		$(LP_CHECK_WORK)/clock_tree_parasitics_bad.log
+
+# a buffer with no load hung on the tree must fail beside release 2.0's known one
+clock-tree-unloaded-bad: sram-views
+	mkdir -p $(LP_CHECK_WORK)
+	! $(CLOCK_ENV) CLOCK_ODB=$(LP_RESULTS)/6_final.odb CLOCK_WORK=$(LP_CHECK_WORK)/clock_tree_unloaded_bad \
+		CLOCK_SPEF_DIR= CLOCK_UNLOADED_KNOWN=$(LP_UNLOADED_KNOWN) CLOCK_CASE=tests/cases/clock_tree_unloaded_buffer.tcl \
+		tclsh scripts/check_clock_tree.tcl > $(LP_CHECK_WORK)/clock_tree_unloaded_bad.log 2>&1
+	cat $(LP_CHECK_WORK)/clock_tree_unloaded_bad.log
+	grep -q "^FAIL: slow_1p08V_125C case_unloaded_buffer is on a clock network and drives no load" \
+		$(LP_CHECK_WORK)/clock_tree_unloaded_bad.log
 
 # power at the fast and slow corners, with IR drop and current density at each corner's own power
 # The current density check scales each corner's currents by 1.25 as at the typical corner.

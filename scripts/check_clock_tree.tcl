@@ -16,20 +16,29 @@ proc run_corner {corner} {
   set log [file join $::env(CLOCK_WORK) $corner.log]
   set status [catch {exec openroad -no_init -no_splash -threads 1 -exit [info script] > $log 2>@1} message]
   set figures [dict create]
+  set unfound 0
   set stream [open $log]
   foreach line [split [read $stream] "\n"] {
     if {[regexp {^figure (\S+) (\S+)(?: (.*))?$} $line -> name value where]} {
       dict set figures $name [list $value $where]
     }
+    if {[regexp {^\[WARNING STA-16[45]\d\]} $line]} {
+      incr unfound
+    }
   }
   close $stream
   dict set figures status $status
+  dict set figures unfound $unfound
   return $figures
 }
 
 if {![info exists ::env(CLOCK_CORNER)]} {
   file mkdir $::env(CLOCK_WORK)
   set corners $::env(CLOCK_CORNERS)
+  set known_unloaded {}
+  if {[info exists ::env(CLOCK_UNLOADED_KNOWN)]} {
+    set known_unloaded [regexp -all -inline {\S+} $::env(CLOCK_UNLOADED_KNOWN)]
+  }
   set results [dict create]
   foreach corner $corners {
     dict set results $corner [run_corner $corner]
@@ -77,6 +86,46 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     if {$value > $port_spread_bar} {
       puts "note: $corner smp_clk port registers spread $value ns from their mean ($where), over $port_spread_bar ns"
     }
+
+    # parasitics and unloaded cells
+    if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+      if {[dict get $figures unfound] > 0} {
+        puts "FAIL: $corner SPEF names not found in the layout: [dict get $figures unfound] (STA-1640 to STA-1657), see\
+          [file join $::env(CLOCK_WORK) $corner.log]"
+        incr failures
+      }
+      if {![dict exists $figures unannotated]} {
+        puts "FAIL: $corner gave no count of nets without parasitics"
+        incr failures
+      } elseif {[lindex [dict get $figures unannotated] 0] > 0} {
+        lassign [dict get $figures unannotated] value where
+        puts "FAIL: $corner nets with a load and no parasitics: $value, among them $where"
+        incr failures
+      }
+    }
+    if {![dict exists $figures unloaded]} {
+      puts "FAIL: $corner gave no list of unloaded clock cells"
+      incr failures
+      continue
+    }
+    set unloaded [regexp -all -inline {\S+} [lindex [dict get $figures unloaded] 1]]
+    foreach name $unloaded {
+      if {$name in $known_unloaded} {
+        puts "note: $corner $name drives no load, a known exception (CLOCK_UNLOADED_KNOWN)"
+      } else {
+        puts "FAIL: $corner $name is on a clock network and drives no load"
+        incr failures
+      }
+    }
+    foreach name $known_unloaded {
+      if {$name ni $unloaded} {
+        puts "FAIL: $corner $name is listed in CLOCK_UNLOADED_KNOWN but is no unloaded clock cell"
+        incr failures
+      }
+    }
+    if {[dict exists $figures unloaded_other] && [lindex [dict get $figures unloaded_other] 0] > 0} {
+      puts "note: $corner [lindex [dict get $figures unloaded_other] 0] cells off the clock networks drive no load"
+    }
   }
   foreach corner $corners {
     set figures [dict get $results $corner]
@@ -91,7 +140,8 @@ if {![info exists ::env(CLOCK_CORNER)]} {
       }
     }
   }
-  puts "bars: insertion $insertion_bar ns, skew $skew_bar ns, macro clock no later than its capture registers;\
+  puts "bars: insertion $insertion_bar ns, skew $skew_bar ns, macro clock no later than its capture registers, no\
+    unloaded clock cell, parasitics on every net with a load when a SPEF is read;\
     smp_clk port spread $port_spread_bar ns is recorded only"
   if {$failures} {
     puts "CLOCK TREE FAILED ($failures)"
@@ -130,7 +180,8 @@ set spef ""
 if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
   set spef [file join $::env(CLOCK_SPEF_DIR) $corner.spef]
   need_file $spef
-  read_spef $spef
+  source [file join [file dirname [info script]] read_parasitics.tcl]
+  puts "parasitics: [read_parasitics $spef] names escaped for reading $spef"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
@@ -375,3 +426,105 @@ dict for {name value} $port_arrivals {
   }
 }
 puts [format "figure port_spread %.3f %s, %d registers, mean %.3f" $spread $spread_where [dict size $port_arrivals] $mean]
+
+proc load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# nets without parasitics
+# With a SPEF read, every net that has a load must have parasitics. Special nets (the supplies and the pads' bond side)
+# are not extracted, and a net without a load is left to the unloaded cell test below.
+if {$spef ne ""} {
+  set listing [file join $::env(CLOCK_WORK) $corner.unannotated]
+  report_parasitic_annotation -report_unannotated > $listing
+  set stream [open $listing]
+  set lines [split [string trimright [read $stream] "\n"] "\n"]
+  close $stream
+  # The second section lists under each driver, indented once more, the loads that have none.
+  set counted 0
+  set section ""
+  set drivers {}
+  set partial {}
+  foreach line $lines {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partially]} {
+      incr counted $count
+      append section [expr {$partially eq "" ? "u" : "p"}]
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section in {u up}} {
+      lappend drivers $name
+      if {$section eq "up"} {
+        lappend partial $name
+      }
+    } elseif {![regexp {^  \S+$} $line] || $section ne "up" || [llength $partial] == 0} {
+      puts "FAIL: unparsed line in $listing: $line"
+      exit 1
+    }
+  }
+  if {$section ne "up" || $counted != [llength $drivers]} {
+    puts "FAIL: $listing names [llength $drivers] drivers in sections '$section', its counts add up to $counted"
+    exit 1
+  }
+
+  set special 0
+  set unloaded_nets 0
+  set missing {}
+  foreach name $drivers {
+    if {[llength [get_pins -quiet $name]] == 1} {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+    } else {
+      puts "FAIL: $name in $listing is no pin or port of the layout"
+      exit 1
+    }
+    if {$net ne "NULL" && [$net isSpecial]} {
+      incr special
+    } elseif {($net eq "NULL" || [load_count $net] == 0) && $name ni $partial} {
+      incr unloaded_nets
+    } else {
+      lappend missing [expr {$net eq "NULL" ? $name : [$net getName]}]
+    }
+  }
+  puts "parasitics: none on $special special nets, nor on $unloaded_nets without a load"
+  puts "figure unannotated [llength $missing] [join [lrange [lsort -unique $missing] 0 4]]"
+}
+
+# cells without a load
+# Every cell output on a clock network must drive a load. The tree builder's dummy loads (clkload*) are left out, since
+# they are there to load their driver. The names go to the parent, which passes only those that CLOCK_UNLOADED_KNOWN
+# lists.
+set unloaded {}
+set unloaded_other 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || ![$master isCore] || [string match clkload* [$inst getName]]} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || ([$output getNet] ne "NULL" && [load_count [$output getNet]] > 0)} {
+      continue
+    }
+    set clocked 0
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet [plain [$inst getName]]/[[$input getMTerm] getName]]
+      if {[[$input getNet] getSigType] eq "CLOCK" || ([llength $pin] == 1 && [sta::is_clock $pin])} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      lappend unloaded [$inst getName]
+    } else {
+      incr unloaded_other
+    }
+  }
+}
+puts "figure unloaded [llength $unloaded] [join [lsort -unique $unloaded]]"
+puts "figure unloaded_other $unloaded_other"

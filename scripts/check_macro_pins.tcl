@@ -21,7 +21,8 @@ if {[info exists ::env(MACRO_SPEF)] && $::env(MACRO_SPEF) ne ""} {
     puts "FAIL: $::env(MACRO_SPEF) is missing"
     exit 1
   }
-  read_spef $::env(MACRO_SPEF)
+  source [file join [file dirname [info script]] read_parasitics.tcl]
+  puts "parasitics: [read_parasitics $::env(MACRO_SPEF)] names escaped for reading $::env(MACRO_SPEF)"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement

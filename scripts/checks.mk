@@ -13,11 +13,14 @@ PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SRAM_VIEW = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(FLOW_WORK)/views/$(macro)_$(1).lib)
 CLOCK_ENV = CLOCK_CORNERS="$(CLOCK_CORNERS)" CLOCK_SDC=constraints/func.sdc CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	CLOCK_UNLOADED_KNOWN="$(CLOCK_UNLOADED_KNOWN)" \
 	CLOCK_LIBS_slow_1p08V_125C="$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib $(call SRAM_VIEW,slow_1p08V_125C)" \
 	CLOCK_LIBS_typ_1p20V_25C="$(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib $(call SRAM_VIEW,typ_1p20V_25C)" \
 	CLOCK_LIBS_fast_1p32V_m40C="$(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(call SRAM_VIEW,fast_1p32V_m55C)"
 # signoff's parasitics/CORNER.spef, when there is a run to take them from
 CLOCK_SPEF_DIR ?=
+# unloaded clock cells that a release's target lets pass, each with its reason where it is set
+CLOCK_UNLOADED_KNOWN ?=
 
 clock-tree: sram-views
 	$(CLOCK_ENV) CLOCK_ODB=$(CTS_ODB) CLOCK_WORK=$(CHECK_WORK)/clock_tree tclsh scripts/check_clock_tree.tcl

@@ -63,7 +63,7 @@ The RTL is now locked, and release 1.2's RTL change lives only in
 | Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,133 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | 54,147 placed: 13 added by the ECO (12 logic cells and a buffer), one antenna diode and 10 fill cells | 43,693 cells after synthesis, 51,806 placed, with 45 clock gate copies |
 | Utilization, outline | 53%, die at most 5,478,000 um2 | 54.73% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | 54.74%, outline unchanged | 53.18%, outline unchanged |
 | ECO part | at most 100 cells added, none moved or removed | | 13 added, 0 moved, 0 removed, 0 resized, 42 nets rerouted | |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.287 ns and 0.457 ns at the slow corner (0.213 ns and 0.143 ns of margin) (`make clock-tree`) | the same, with 4,745 sinks for 4,744 | 3.398 ns and 0.473 ns at the slow corner over 4,750 sinks, 2,143 of them behind gates (`make clock-tree`) |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.287 ns and 0.457 ns at the slow corner (0.213 ns and 0.143 ns of margin) (`make clock-tree`) | the same, with 4,745 sinks for 4,744 | 3.472 ns and 0.547 ns at the slow corner over 4,750 sinks, 2,143 of them behind gates (`make clock-tree` with the counters' gate nets read; run 20's check missed them and read 3.398 ns and 0.473 ns) |
 | Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.94 ns | met | met, port skew 0.87 ns |
 | Clock slew | 150 ps at typical | 55 ps | met | 107 ps |
 | Static IR drop | 1.6% at the workload's power | 0.74% (8.9 mV) at 87.8 mW typical; 0.76% at the fast corner's 108.9 mW, 0.74% at the slow corner's 70.4 mW (runs/power_corners.rst) | 0.74% (8.9 mV) at 87.8 mW | 0.52% (6.2 mV) at 62.36 mW typical; 0.53% at the fast corner's 77.08 mW, 0.52% at the slow corner's 50.29 mW |
@@ -205,7 +205,16 @@ Open:
 - Scan shift hold at the fast corner is +0.016 ns, thin against the ECO's
   hold margin of 0.03 ns, in all three releases. Release 2.0's setup slack is
   +0.063 ns at the slow corner (func), thinner than release 1.1's +0.208 ns.
-- One clock-tree buffer drives no load and was left in.
+  Its path (BIST state into the estimator's divider) lost 1.17 ns in the data
+  path against release 1.1's copy of it and 0.046 ns in the clocks (record
+  Worst setup path of release 2.0).
+- One clock-tree buffer (`clkbuf_1_0__f_clock_tap_channel_0_1_out`) drives
+  no load in releases 1.1, 1.2 and 2.0. The clock-tree check fails on an
+  unloaded clock cell, and the targets of those three releases list this one
+  as a known exception with its cause. Release 3.0's variants remove such
+  buffers (`CLOCK_PRUNE_UNLOADED`).
+- Release 2.0's insertion delay is 3.472 ns at the slow corner, 0.028 ns
+  under its bar, once the counters' gate nets are read.
 - No ATPG and no capture pattern exist; only scan shift is tested.
 - In release 1.2's `[frozen]` table the one `except` is the new register,
   which is a new sink of the clock tree. The fill removed under the new cells
