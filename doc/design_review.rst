@@ -387,3 +387,36 @@ Where that test or run does not exist yet, the last column says so.
      - The figures are corrected, and the macros stay in R0 or MX.
      - The floorplan study's record and the floorplan check's orientation
        test.
+   * - DR-36
+     - Release 3.0, current density basis. The plan compared the measured
+       power with 70% of the DC limit, which at 1.25 times is a bar of 56%.
+       Release 2.0's worst rail stood at 71.8% of the bar at the fast
+       corner's sustained 105.63 mW. The compact core raises power per area
+       by 1.26 times, the current per horizontal strap by about 1.22 times
+       and the cells per Metal1 rail by about 1.4 times, which puts release
+       3.0's fast sustained case near or over the bar.
+     - serious
+     - The plan states the bar with the currents scaled by 1.25, drops the
+       claim that the grid stays well inside it, and has the fast sustained
+       case measured on the first routed layout, with the vertical pitch
+       over the densest rows tightened if it fails.
+     - ``make current-density``, ``cp-corner-fast`` and ``cp-peak`` on
+       release 3.0's final layout.
+   * - DR-37
+     - Release 3.0, macro rows. The first core had 449 rows, so ``u_rfifo``,
+       18 rows under the north edge, sat on row 399 and the other MX macros
+       on rows 317, 235 and 153. The rows in front of their pins were then
+       MX rows, with the cells' NWell 1.7 um from the SRAM's against NW.b1's
+       1.8 um.
+     - minor
+     - A core of 450 rows, which puts every MX macro on an even row.
+     - The floorplan check fails a north pin edge that faces an MX row, as
+       it does on the study's outline c (four failures); sign-off's DRC on
+       release 3.0's layout.
+   * - DR-38
+     - Release 3.0, area sum. 754,785 um\ :sup:`2` of cells and
+       607,602 um\ :sup:`2` of macros make 1,362,387 um\ :sup:`2`, not
+       1,362,405 um\ :sup:`2`.
+     - minor
+     - Corrected. The utilization of about 67% is unchanged.
+     - The floorplan check's utilization on release 3.0's layouts.
