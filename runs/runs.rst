@@ -262,3 +262,27 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - 0
      - 0
      - 794,636 (1.1), 794,858 (1.2), 754,785 (2.0)
+   * - :doc:`floorplan_study_3_0`, outline a (1,780 x 2,612 um, ``a8c454a``)
+     - global route, failed
+     - +0.27 after the tree
+     - not read
+     - +0.05 after the tree
+     - 40
+     - not run
+     - 674,229 placed
+   * - :doc:`floorplan_study_3_0`, outline b (1,852 x 2,510 um, ``a8c454a``)
+     - global route, failed after repair
+     - -1.33 after the tree (scan link between unrelated clocks)
+     - not read
+     - -1.66 after the tree (the same link)
+     - 0, then 4 after repair
+     - not run
+     - 674,296 placed
+   * - :doc:`floorplan_study_3_0`, outline c (1,916 x 2,426 um, ``a8c454a``)
+     - global route
+     - +0.282 after repair at global route
+     - 0
+     - +0.07 after the tree
+     - 0
+     - not run
+     - 673,070 placed
