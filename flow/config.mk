@@ -85,6 +85,7 @@ endif
 export PAD_WEST_SPREAD = 1
 export SPARE_CELLS ?= 1
 export ECO_SCAN_EN_HOLD = 1
+export ECO_DIODE_PULL = 1
 endif
 
 # placement
@@ -116,6 +117,7 @@ export CAP_MARGIN = 20
 ifneq ($(filter low_power_compact%,$(FLOW_VARIANT)),)
 export CLOCK_FLAT_NAMES = 1
 export CLOCK_PRUNE_UNLOADED = 1
+export CLOCK_PULL_BUFFERS = 1
 endif
 
 # routing

@@ -193,12 +193,56 @@ set_case_analysis 0 [get_ports test_mode]
 # A routed net that is longer than the resizer's own estimate stays over the limit, so its driver is swapped for the
 # smallest drive of the same cell whose limit covers the load with the same margin. The kit's limits grow with the
 # drive.
+# An SRAM read data net over its limit has one antenna diode for each of its loads, which route_pre.tcl puts beside
+# the load. Where the channel was full the legalizer moved a diode far along the row, 200 um in release 3.0's first
+# layout, and its wire took the net over the SRAM's limit. ECO_DIODE_PULL replaces each diode further than 20 um from
+# the pin with a new one beside a load, which the legalizer then places among the freed neighbours.
+proc pull_diodes {pin} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set loads {}
+  set diodes {}
+  foreach load [$net getITerms] {
+    if {[[$load getInst] getMaster] eq $diode_master} {
+      lappend diodes [$load getInst]
+    } elseif {[$load isInputSignal]} {
+      lappend loads [$load getInst]
+    }
+  }
+  set index 0
+  foreach diode $diodes {
+    lassign [$diode getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= [ord::microns_to_dbu 20] || [llength $loads] == 0} {
+      continue
+    }
+    set beside [lindex $loads [expr {$index % [llength $loads]}]]
+    incr index
+    set name eco_[$diode getName]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    odb::dbInst_destroy $diode
+    set replacement [odb::dbInst_create $block $diode_master $name]
+    [$replacement findITerm A] connect $net
+    $net setDoNotTouch $held
+    lassign [$beside getLocation] x y
+    $replacement setLocation $x $y
+    $replacement setPlacementStatus PLACED
+    puts "eco: $name beside [$beside getName] on [$net getName]"
+  }
+}
+
 proc size_capacitance_violators {} {
   set cap_margin 1.1
   dict for {pin ratio} [capacitance_violators] {
     set inst [get_cells -of_objects [get_pins $pin]]
     set cell [get_property $inst ref_name]
     if {![regexp {^(.+)_(\d+)$} $cell -> family drive]} {
+      if {[info exists ::env(ECO_DIODE_PULL)] && $::env(ECO_DIODE_PULL)} {
+        pull_diodes $pin
+      }
       puts "eco: $pin ($cell) has no stronger drive"
       continue
     }
