@@ -91,3 +91,4 @@ include power/low_power.mk
 include power/breakdown.mk
 include power/peak.mk
 include power/compact.mk
+include scripts/spares.mk

@@ -240,3 +240,126 @@ macro figures. Its bad case halves the clock activity of ``clock_root``.
 ``make power-estimate`` is not a check. It applies release 1.2's sign-off
 activity by name to a placed or tree database, for judging a change before
 routing.
+
+Release 3.0 spare cells
+-----------------------
+
+Release 3.0's layout (flow variant ``low_power_compact``) carries spare cells
+for later metal-only changes, about 1% of the standard-cell area, in groups on
+a regular grid over the rows. ``SPARE_CELLS = 1`` turns them on. The tapcell
+hook ``flow/rows.tcl`` then sources ``flow/spares.tcl`` once the rows are cut,
+and the grid hook ``flow/pdn.tcl`` sources ``flow/spares_keep.tcl`` after its
+``global_connect``.
+
+Every group takes two abutting rows, 23.04 um wide, and holds these cells
+(166.92 um2). Group N's cells are named ``spare_N_ROLE``, its tie cells
+``spare_N_tie_LEVEL`` and their nets ``spare_N_LEVEL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Role
+     - Cell
+     - Tie net
+   * - lower
+     - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - ``low_0`` (D, SCD, SCE, CLK, RESET_B)
+   * - lower
+     - ``tie_low_0``
+     - ``sg13g2_tielo``
+     - ``low_0``, driven
+   * - lower
+     - ``inv_0``
+     - ``sg13g2_inv_2``
+     - ``high_0``
+   * - lower
+     - ``buf_0``
+     - ``sg13g2_buf_2``
+     - ``low_1``
+   * - upper
+     - ``mux_0``
+     - ``sg13g2_mux2_1``
+     - ``low_0``
+   * - upper
+     - ``nand_0``, ``nand_1``
+     - ``sg13g2_nand2_1``
+     - ``high_0``
+   * - upper
+     - ``tie_high_0``
+     - ``sg13g2_tiehi``
+     - ``high_0``, driven
+   * - upper
+     - ``aoi_0``
+     - ``sg13g2_a21oi_1``
+     - ``high_0``
+   * - upper
+     - ``nor_0``, ``nor_1``
+     - ``sg13g2_nor2_1``
+     - ``low_1``
+   * - upper
+     - ``tie_low_1``
+     - ``sg13g2_tielo``
+     - ``low_1``, driven
+   * - upper
+     - ``oai_0``
+     - ``sg13g2_o21ai_1``
+     - ``low_1``
+
+Each tie cell drives eight inputs, the kit's fanout limit, and every output
+but the tie cells' is left open. The flop is held in reset with its clock low,
+so that its state is defined in simulation. A change that takes a spare into
+use rewires its pins on the metal layers and renames it, since every cell
+named ``spare_`` is held to the rules below.
+
+The target area is 1% of the standard-cell area of the finished layout. At the
+tapcell step only the netlist is there, so its area is scaled by 1.16, the
+growth from netlist to final layout of release 2.0 (652,358 to 754,785 um2 in
+run 20). The group count is the target over the group's area. The grid spans
+the rows' extent, and each point takes the legal place nearest to it within a
+quarter pitch: two abutting rows, on the site grid, clear of placed cells,
+macros with their halos, and blockages. Points over the SRAM stack find none
+and are dropped. The pitch starts at the square root of the row area per
+group and is varied from 30% finer to 40% coarser in steps of 1%, and the
+pitch whose count of placed groups is nearest the target is kept.
+
+The cells are LOCKED, which DEF writes as FIXED. FIRM would not serve, since
+``flow/region_members.tcl`` releases FIRM cells before legalization.
+``flow/spares_keep.tcl`` stops with an error unless every supply pin of every
+spare is on VDD or VSS, and then sets dont_touch on the spares and their tie
+nets. It runs in that order because ``global_connect`` passes over dont_touch
+cells.
+
+Spare flops are on no scan chain. The chain stitching
+(``flow/scan_chains.tcl``), the chain trace of the scan shift test, the
+floorplan check's count of flops with and without scan, and the scan flop
+count of ``flow/report_size.tcl`` leave out every instance named ``spare_``.
+The flow checks leave nothing out. Their unconstrained endpoints list no pin
+of a spare, because the tie nets are constant, and the spares' supply pins
+are checked as every other cell's are. Note that ``check_setup`` with all its
+checks lists each spare flop's clock pin as an unclocked register pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Bar
+   * - ``spare-cells``
+     - ``6_final.odb`` of ``low_power_compact_eco`` (``SPARES_ODB``)
+     - every spare input on a net driven only by a spare tie cell, with no
+       pin of another cell and no port; every other spare output on no net
+       or alone on its net; every supply pin on its supply net; the spares
+       and their tie nets fixed and dont_touch; spare area 0.7% to 1.5% of
+       the other standard cells' area, fill left out
+   * - ``spare-cells-bad``
+     - the same database with a case from ``tests/cases``
+     - must fail on ``spare_0_nand_0``'s output joined to a register's data
+       net (``spares_output_on_logic.tcl``) and on ``spare_0_flop``'s clock
+       taken off its tie (``spares_input_open.tcl``)
+
+``make spare-table`` writes ``doc/meilen_bd_compact_spares.csv`` from the
+final database, with the generator named in its first line, and a row for
+every spare: ``name``, ``cell``, ``x`` and ``y`` of the lower-left corner in
+um, and ``orientation``. The table is written from the released layout only.

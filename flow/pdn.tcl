@@ -41,3 +41,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $s
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# spare cells, kept once their supplies are connected
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) == 1} {
+  source [file join [file dirname [info script]] spares_keep.tcl]
+}

@@ -11,7 +11,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   incr cells
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
-  if {[string match "sg13g2_sdf*" [$master getName]]} {
+  if {[string match "sg13g2_sdf*" [$master getName]] && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }

@@ -30,9 +30,10 @@ proc place_near {inst x y} {
 }
 
 # scan flops by clock net
+# Spare flops join no chain. They keep their tied inputs until a metal-only change takes one into use.
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+  if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]

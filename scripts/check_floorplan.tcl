@@ -491,10 +491,14 @@ foreach port [lsort [dict keys $pad_of_port]] {
 }
 
 # scan
+# Spare cells are counted neither way, since their flops are on no chain until a metal-only change takes one.
 set scan 0
 set plain {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match sg13g2_sdf* $master]} {
     incr scan
   } elseif {[regexp {^sg13g2_df} $master]} {

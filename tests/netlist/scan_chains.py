@@ -224,10 +224,13 @@ for chain, found in enumerate(chains):
         if element["name"] in on_chain:
             fail(f"{element['name']} is on chains {on_chain[element['name']]} and {chain}")
         on_chain[element["name"]] = chain
-scan_flops = [name for name in instances if kind(name) == "flop" and "SCD" in instances[name]["pins"]]
+# Spare flops stay off the chains with their inputs tied until a metal-only change takes one into use.
+spares = {name for name in instances if name.startswith("spare_")}
+scan_flops = [name for name in instances if kind(name) == "flop" and "SCD" in instances[name]["pins"]
+              and name not in spares]
 # clock gates hold their latch inside the cell and shift nothing
 stray = [name for name in instances if kind(name) in ("flop", "latch") and name not in on_chain
-         and instances[name]["cell"] != "sg13g2_slgcp_1"]
+         and instances[name]["cell"] != "sg13g2_slgcp_1" and name not in spares]
 flop_total = sum(1 for found in chains for element in found["elements"] if element["kind"] == "flop")
 
 # chain lengths that the flow printed when it stitched them
