@@ -166,9 +166,15 @@ foreach port [get_ports {rst_n scan_en spi_mosi spi_cs_n smp_i[*] smp_q[*] smp_v
 puts "scan hold delay cells: $inserted"
 
 # register paths that still miss, such as the sample FIFO pointers into their synchronizers
+# Release 3.0's first layout lost 0.08 ns of this margin by sign-off on the SPI holding registers into the register
+# file, which the ECO cannot see, since they cross clocks in functional mode. SCAN_HOLD_MARGIN raises it there.
+set register_margin 0.1
+if {[info exists ::env(SCAN_HOLD_MARGIN)]} {
+  set register_margin $::env(SCAN_HOLD_MARGIN)
+}
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $register_margin
 detailed_placement
 check_placement
 global_connect

@@ -305,7 +305,8 @@ for current_path in current_files:
                 fail(f"{current_path} line {line}: no cut layer with a limit between {layer0} and {layer1}")
             # The two nodes of a via need not both lie on its array, so any array that the segment touches is taken.
             low_x, low_y, high_x, high_y = min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)
-            found = [entry for point in ((x0, y0), (x1, y1)) for entry in vias[cut].get(bucket_of(*point), [])
+            # The segment's box may cross a bucket edge that neither node lies beyond, so every bucket of the box is read.
+            found = [entry for key in buckets((low_x, low_y, high_x, high_y)) for entry in vias[cut].get(key, [])
                      if entry[0][0] <= high_x and low_x <= entry[0][2] and entry[0][1] <= high_y and low_y <= entry[0][3]]
             if not found:
                 unsized.append((line, row))
