@@ -26,7 +26,8 @@ compact-chip: compact-route
 	$(MAKE) --no-print-directory chip FLOW_VARIANT=$(CP_ECO_VARIANT) $(CP_ECO)
 
 # whole build of release 3.0 and its checks
-CP_CHECKS = pin-list compact-pin-list cp-signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins \
+CP_CHECKS = pin-list compact-pin-list cp-spare-table cp-signoff-run spare-cells spare-cells-bad scan-shift bist-netlist \
+	xprop-netlist clock-tree macro-pins \
 	current-density cp-corner-fast cp-corner-slow cp-corner-power cp-peak latency check-floorplan views checkout-unchanged
 CP_ENV = FLOW_VARIANT=$(CP_VARIANT) FINAL_RESULTS=$(CP_RESULTS) FINAL_ODB=$(CP_RESULTS)/6_final.odb \
 	CTS_ODB=$(CP_RESULTS)/6_final.odb FLOORPLAN_REGION_ODB=$(CP_PLACE_RESULTS)/3_place.odb FLOORPLAN_BARS=compact \
@@ -47,6 +48,12 @@ compact-checks:
 
 cp-signoff-run:
 	signoff run $(CP_CONFIG) -j $(SIGNOFF_THREADS) --out $(CP_SIGNOFF_OUT) $(SIGNOFF_RECORD)
+
+# the spare table of the final layout, which sign-off compares with the committed one
+cp-spare-table:
+	mkdir -p $(CP_CHECK_WORK)
+	SPARES_ODB=$(CP_RESULTS)/6_final.odb SPARES_TABLE=$(CP_CHECK_WORK)/meilen_bd_compact_spares.csv $(CHECK_OPENROAD) \
+		scripts/spare_table.tcl
 
 # release 3.0's pin list equals release 1.1's but for the bond coordinates
 compact-pin-list:

@@ -17,6 +17,11 @@ gds = "$results/meilen_bd_chip.gds"
 committed = "doc/meilen_bd_compact_pins.csv"
 built = "build/checks/compact/meilen_bd_pins.csv"
 
+# the spare cells, fixed from the floorplan on
+[[rebuilt]]
+committed = "doc/meilen_bd_compact_spares.csv"
+built = "build/checks/compact/meilen_bd_compact_spares.csv"
+
 # the outline of the cheaper part
 [[goal]]
 figure = "die_area_um2"
