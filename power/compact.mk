@@ -104,3 +104,9 @@ CP_PEAK = PEAK_RELEASE=$(CP_VARIANT) PEAK_RESULTS=$(CP_RESULTS) PEAK_SYNTHESIS=$
 
 cp-peak:
 	$(MAKE) --no-print-directory lp-peak-typ lp-peak-fast lp-peak-power $(CP_PEAK)
+
+# the spare cell checks on the placed database, as CI runs them
+.PHONY: cp-ci-spares
+
+cp-ci-spares:
+	$(MAKE) --no-print-directory spare-cells spare-cells-bad SPARES_ODB=$(CP_PLACE_RESULTS)/3_place.odb
