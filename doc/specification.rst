@@ -881,7 +881,29 @@ Spare cells are placed for later metal-only changes, about 1% of the standard
 cell area in groups of common gates and one scan flip-flop, on a regular grid
 over the rows that no macro or halo covers. Each group has its own tie cells,
 which hold every input and the flip-flop's clock, and every output is left
-open. The instances are named ``spare_`` so that the scan chain script, the
+open. The flip-flop is held in reset with its clock low, so that its state is
+defined in every simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+   * - Group, two abutting rows
+     - ``sg13g2_sdfrbpq_1``, ``sg13g2_inv_2``, ``sg13g2_buf_2``,
+       ``sg13g2_mux2_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``,
+       ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, two ``sg13g2_tielo`` and one
+       ``sg13g2_tiehi``, 166.92 um\ :sup:`2`
+   * - Tie loads
+     - at most eight inputs on each tie cell, the kit's fanout limit
+   * - Target
+     - 1% of the netlist's standard-cell area times 1.16, the growth from
+       netlist to final layout in release 2.0, 7,567 um\ :sup:`2`
+   * - Grid
+     - 6 by 9 points at 199.3 by 189.0 um, each group at the legal place
+       nearest its point within a quarter pitch, 45 groups
+   * - Total
+     - 585 cells, 7,512 um\ :sup:`2` The instances are named ``spare_`` so that the scan chain script, the
 flow's checks and the floorplan check's count of flip-flops without scan can
 leave them out. Their supply pins are connected before they are marked
 ``dont_touch`` to keep them through repair and the ECO, because the grid's
