@@ -387,6 +387,22 @@ Where that test or run does not exist yet, the last column says so.
      - The figures are corrected, and the macros stay in R0 or MX.
      - The floorplan study's record and the floorplan check's orientation
        test.
+   * - DR-35
+     - Release 3.0, spare flip-flops in the timing checks. A spare scan
+       flip-flop has its clock on a tie cell, so the timer could report about
+       45 unclocked register pins in every mode and corner and fail sign-off's
+       ``constrained`` check. Every spare gate with tied inputs also has a
+       constant output, which the netlist's structure check rejects unless it
+       is listed.
+     - serious
+     - The flip-flop stays, held in reset with its clock low, and each tie
+       cell drives at most eight inputs. Sign-off's ``constrained``,
+       ``structure``, ``equiv`` and ``rtl`` checks are run with the spares in
+       place before the layout is built, and anything they reject is listed
+       with its reason or the group is changed.
+     - Sign-off's logic checks and ``constrained`` on a copy of release 2.0's
+       final layout with spares inserted (all passed with no listing), and
+       the same checks on release 3.0's layout.
    * - DR-36
      - Release 3.0, current density basis. The plan compared the measured
        power with 70% of the DC limit, which at 1.25 times is a bar of 56%.
