@@ -794,13 +794,15 @@ Pads (14.46 mW) and SRAMs (2.08 mW) are unchanged. The record
 runs/power_release_2_0.rst splits both releases by group and by unit.
 
 The workload's duty of the correlator's gates is 0.411 over the whole run,
-and 0.727 while samples arrive in every cycle at 100 Msps. The power estimate
-of the release 2.0 tree database with the higher duty is 65.55 mW against
-60.86 mW at the workload, so the sustained rate adds about 4.7 mW. IR drop and
-current density are judged at the workload's power of each corner, as for
-release 1.1. At 1.25 times that power the worst current is 40.1% of its bar
-and the drop 0.52% against 1.6%, so the sustained rate stays far inside both
-bars, although no sign-off run measured it.
+and 0.727 while samples arrive on every sample clock at 100 Msps. Sign-off's
+power over the workload run's saturated interval (16,777 to 78,225 ns) is
+85.05 mW at the typical corner and 105.63 mW at the fast corner, 1.36 and
+1.37 times the workload's figures (run 20's layout, ``make lp-peak-typ`` and
+``lp-peak-fast``, runs/peak_load_release_2_0.rst). Logic, pads and SRAMs work
+harder there as well as the gated clocks. At the fast corner's sustained
+power the drop is 0.69% against 1.6%, and the worst current at 1.25 times is
+71.8% of its bar (VSS Metal1 rail), so the grid holds at peak load. The
+figures below are at the workload's power.
 
 .. list-table::
    :header-rows: 1
