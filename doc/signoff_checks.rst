@@ -310,8 +310,9 @@ Every group takes two abutting rows, 23.04 um wide, and holds these cells
 Each tie cell drives eight inputs, the kit's fanout limit, and every output
 but the tie cells' is left open. The flop is held in reset with its clock low,
 so that its state is defined in simulation. A change that takes a spare into
-use rewires its pins on the metal layers and renames it, since every cell
-named ``spare_`` is held to the rules below.
+use lifts dont_touch from the spare and its tie net (odb refuses to rewire
+either otherwise), rewires the pins on the metal layers and renames the spare,
+because every cell named ``spare_`` is held to the rules below.
 
 The target area is 1% of the standard-cell area of the finished layout. At the
 tapcell step only the netlist is there, so its area is scaled by 1.16, the
@@ -338,7 +339,9 @@ count of ``flow/report_size.tcl`` leave out every instance named ``spare_``.
 The flow checks leave nothing out. Their unconstrained endpoints list no pin
 of a spare, because the tie nets are constant, and the spares' supply pins
 are checked as every other cell's are. Note that ``check_setup`` with all its
-checks lists each spare flop's clock pin as an unclocked register pin.
+checks lists each spare flop's clock pin as an unclocked register pin, while
+sign-off's constrained check found no clock pin without a clock on a layout
+with spares (run record Spare cells on release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -362,4 +365,7 @@ checks lists each spare flop's clock pin as an unclocked register pin.
 ``make spare-table`` writes ``doc/meilen_bd_compact_spares.csv`` from the
 final database, with the generator named in its first line, and a row for
 every spare: ``name``, ``cell``, ``x`` and ``y`` of the lower-left corner in
-um, and ``orientation``. The table is written from the released layout only.
+um, and ``orientation``. The spares are fixed from the floorplan on, so the
+committed table was written from release 3.0's floorplan, and sign-off's
+rebuilt check compares it with the one that ``make cp-spare-table`` writes from
+the final layout.

@@ -21,6 +21,6 @@ spare-cells-bad:
 	grep -v "INFO ODB" $(SPARES_WORK)/input_open.log
 	grep -q "^FAIL: input spare_0_flop/CLK is on no net" $(SPARES_WORK)/input_open.log
 
-# The committed table is written from the released layout only.
+# Sign-off compares the committed table with the final layout's (make cp-spare-table).
 spare-table:
 	SPARES_ODB=$(SPARES_ODB) SPARES_TABLE=$(SPARES_TABLE) $(CHECK_OPENROAD) scripts/spare_table.tcl

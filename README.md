@@ -154,6 +154,7 @@ figures are committed, as `SIGNOFF_RECORD=--record` does for the figures.
 | `make power-estimate` | power at the workload of a placed or tree database (`ESTIMATE_ODB`), from release 1.2's sign-off activity |
 | `make lp-corner-fast`, `make lp-corner-slow`, `make lp-corner-power` | release 2.0's power, IR drop and current density at a corner, and each corner against 1.25 times typical |
 | `make power-breakdown`, `make power-breakdown-bad` | power at the workload by group, by unit and for the clock gating candidates, from sign-off's power check inputs in `POWER_SIGNOFF_OUT` (`build/signoff/skip_empty` by default, runs/power_release_1_2.rst), or a changed activity shown failing |
+| `make spare-cells`, `make spare-cells-bad`, `make spare-table` | release 3.0's spare cells on a layout (`SPARES_ODB`, by default the final one), bad cases with an output on a working net and an open input shown failing, and the table `doc/meilen_bd_compact_spares.csv` (generated) |
 
 ## Documents
 
