@@ -86,6 +86,29 @@ foreach blockage [$block getBlockages] {
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# macro stack
+# The channels between the SRAMs and the columns beside them hold the capture registers, the antenna diodes and the
+# SRAMs' wiring. A group in the sample history channel of release 3.0's first build pushed those aside, and global
+# routing overflowed next to it, so the stack's extent out to the west and north core edges takes no spares.
+set core [$block getCoreArea]
+set stack {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    set box [$inst getBBox]
+    if {$stack eq {}} {
+      set stack [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $stack x0 y0 x1 y1
+      set stack [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+}
+if {$stack ne {}} {
+  lassign $stack x0 y0 x1 y1
+  lappend obstacles [list [$core xMin] $y0 [expr {$x1 + 2 * $row_height}] [$core yMax]]
+}
+
 # Returns the free intervals of a list of intervals after the cuts, both sorted by their start.
 proc subtract {intervals cuts} {
   set result {}
