@@ -879,7 +879,10 @@ Spare cells
 
 Spare cells are placed for later metal-only changes, about 1% of the standard
 cell area in groups of common gates and one scan flip-flop, on a regular grid
-over the rows that no macro or halo covers. Each group has its own tie cells,
+over the rows outside the macro stack's extent. The channels between the
+SRAMs and the columns beside the stack hold the capture registers, diodes and
+SRAM wiring, and a group there made global routing overflow in the first
+build. Each group has its own tie cells,
 which hold every input and the flip-flop's clock, and every output is left
 open. The flip-flop is held in reset with its clock low, so that its state is
 defined in every simulation.
@@ -900,10 +903,10 @@ defined in every simulation.
      - 1% of the netlist's standard-cell area times 1.16, the growth from
        netlist to final layout in release 2.0, 7,567 um\ :sup:`2`
    * - Grid
-     - 6 by 9 points at 199.3 by 189.0 um, each group at the legal place
-       nearest its point within a quarter pitch, 45 groups
+     - 7 by 11 points at 170.8 by 154.6 um, each group at the legal place
+       nearest its point within a quarter pitch, 42 groups outside the stack
    * - Total
-     - 585 cells, 7,512 um\ :sup:`2` The instances are named ``spare_`` so that the scan chain script, the
+     - 546 cells, 7,011 um\ :sup:`2` The instances are named ``spare_`` so that the scan chain script, the
 flow's checks and the floorplan check's count of flip-flops without scan can
 leave them out. Their supply pins are connected before they are marked
 ``dont_touch`` to keep them through repair and the ECO, because the grid's
