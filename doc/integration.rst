@@ -888,6 +888,52 @@ The scan shift procedure of the test floor holds with these lengths (at least
 1,346 shift cycles). In scan capture, with ``scan_en`` low, each gate
 follows its functional enable. No ATPG pattern exists for either release.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0 on a smaller die, for a cheaper part with the same
+package pinout. Pins, registers, function, clock gates and test procedures are
+release 2.0's. The die is 1,916 by 2,426 um (4,648,216 um\ :sup:`2`,
+against release 2.0's 1,948 by 2,812 um), with the same 57 pads on the same
+sides in the same order, the same pad cells and supplies, and ``clk`` in the
+south side's east corner slot. Only the bond coordinates move.
+
+Bond coordinates
+~~~~~~~~~~~~~~~~
+
+``doc/meilen_bd_compact_pins.csv`` (generated from the final layout) gives
+every pad's bond pad centre. It equals ``doc/meilen_bd_pins.csv`` in every
+column but ``bond_x_um`` and ``bond_y_um`` (``make compact-pin-list``). The
+bond pads stand 105 um inside the die edge, as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Release 3.0 span and pitch
+     - Release 1.1 span
+   * - West
+     - 22
+     - y 361 to 2,065 um, about 81 um
+     - y 363 to 2,148 um
+   * - North
+     - 14
+     - x 366 to 1,550 um, about 91 um, at y 2,321 um
+     - x 367 to 1,581 um, at y 2,707 um
+   * - East
+     - 14
+     - y 384 to 2,042 um, about 127.5 um, at x 1,811 um
+     - y 398 to 2,414 um, at x 1,843 um
+   * - South
+     - 7
+     - x 400 to 1,556 um (``clk``), at y 105 um
+     - x 402 to 1,588 um
+
+The west pads now fill their side, so the sample bus spreads over about
+1,700 um instead of being packed from the south corner. The package's
+bond wires follow the table, and no pad changes side or order.
+
 Open items
 ----------
 
