@@ -33,10 +33,20 @@ set channel_rows 18
 set row [expr {$core_rows - $channel_rows - $macro_rows}]
 place_macro -macro_name [[find_sram u_rfifo] getName] -location [list $stack_x [expr {$core_y + $row * $row_height}]] -orientation MX -exact
 
+# MACRO_WIDE_CHANNEL names an upper macro whose channel takes more rows, an even number (release 3.0's sample
+# history channel overflowed at 18).
+set wide_channel [dict create]
+if {[info exists ::env(MACRO_WIDE_CHANNEL)]} {
+  set wide_channel [dict create {*}$::env(MACRO_WIDE_CHANNEL)]
+}
 foreach {upper lower} {u_cand1 u_cand0 u_shist1 u_shist0 u_chist_odd u_chist_even} {
+  set rows $channel_rows
+  if {[dict exists $wide_channel $upper]} {
+    set rows [dict get $wide_channel $upper]
+  }
   set row [expr {$row - $macro_rows}]
   place_macro -macro_name [[find_sram $upper] getName] -location [list $stack_x [expr {$core_y + $row * $row_height}]] -orientation R0 -exact
-  set row [expr {$row - $channel_rows - $macro_rows}]
+  set row [expr {$row - $rows - $macro_rows}]
   place_macro -macro_name [[find_sram $lower] getName] -location [list $stack_x [expr {$core_y + $row * $row_height}]] -orientation MX -exact
 }
 
