@@ -788,7 +788,8 @@ place. The wide outline routed clean and is release 3.0's.
    * - Macro stack
      - release 2.0's order and orientations, 40.32 um from the west core
        edge, ``u_rfifo`` 18 rows under the north core edge, down to
-       ``u_chist_even`` at y = 945.00 um
+       ``u_chist_even`` at y = 922.32 um, the sample history channel 24
+       rows high and the others 18
    * - East column
      - 370.88 um
    * - Correlator region
@@ -805,6 +806,14 @@ The core has an even number of rows, so that every MX macro sits on an even
 row and faces an R0 row. The study's outline c had 449 rows, which put the
 four MX macros on odd rows with an MX row, and its NWell, 1.7 um from the
 SRAM's. The floorplan check fails a north pin edge that faces an MX row.
+
+The sample history channel between ``u_shist1`` and ``u_shist0`` carries the
+history read and write data, the capture registers of both macros and the
+window data to the estimator east of the stack. At 18 rows it overflowed
+horizontally in every outline of the study but c, and in the first build of
+outline c with spare cells it overflowed at 23 gcells after the repair at
+global route. It takes 24 rows, which adds 22.7 um of horizontal tracks and
+ends the stack exactly on the correlator region's top row.
 
 .. list-table::
    :header-rows: 1
@@ -826,13 +835,13 @@ SRAM's. The floorplan check fails a north pin edge that faces an MX row.
      - 399.84, 1,443.96 um
    * - ``u_shist0``
      - MX
-     - 399.84, 1,254.96 um
+     - 399.84, 1,232.28 um
    * - ``u_chist_odd``
      - R0
-     - 399.84, 1,134.00 um
+     - 399.84, 1,111.32 um
    * - ``u_chist_even``
      - MX
-     - 399.84, 945.00 um
+     - 399.84, 922.32 um
 
 Pad ring
 ~~~~~~~~
