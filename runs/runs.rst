@@ -286,3 +286,21 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - 0
      - not run
      - 673,070 placed
+   * - :doc:`release_3_0`, run 21 (``2d93861``), release 3.0 in a full build of all four releases
+     - global route of release 3.0, failed (``GRT-0232`` after repair, 3 gcells in the sample history channel beside
+       a spare cell group); the build was stopped
+     - +0.28 after the tree (3.0)
+     - not read
+     - +0.05 after the tree (3.0)
+     - 3 after repair
+     - not run
+     - not read
+   * - :doc:`release_3_0`, run 22 (``ed220ea``, spares outside the stack)
+     - global route of release 3.0, failed (``GRT-0232`` after repair, 23 gcells of horizontal congestion in the
+       sample history channel); the build was stopped
+     - +0.31 after the tree (3.0)
+     - not read
+     - +0.06 after the tree (3.0)
+     - 23 after repair
+     - not run
+     - not read
