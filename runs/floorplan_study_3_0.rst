@@ -139,3 +139,13 @@ the lowest power estimate, and its core aspect of 1.42 lies inside the window.
 The pictures come from ``flow/unit_image.py`` on each run's global route
 database (b from its tree database, since its route stopped), with the
 router's overflowing gcells drawn in red where it wrote a report.
+
+Changes after the study
+-----------------------
+
+Outline c kept its die and pads. Its core went from 449 to 450 rows, since 449
+put the four MX macros on odd rows, each facing an MX row whose NWell stood
+1.7 um from the SRAM's (four NW.b1 markers in the first full build). The
+sample history channel went from 18 to 24 rows after the builds of runs 21
+and 22 overflowed there at global route, once spare cells and the wider hold
+margins were in (release record). Spare cells stay out of the stack's extent.
