@@ -100,7 +100,11 @@ of the ECO copy, sign-off's `lock`, `design` and `bench` of the release 1.2
 configuration on the patched copy, the same for release 2.0 with the bad cases
 of its patch, the low_power variant through placement with its constraint,
 supply and floorplan checks and the early sign-off on its placed database, and
-a check that the checkout is left unchanged. `.ci/run` calls it.
+sign-off's `lock`, `design` and `bench` of release 3.0, its pin list against
+release 1.1's with a bad case, the compact variant through placement with its
+constraint, supply and floorplan checks, release 3.0's floorplan bars failing
+on a grown die, the spare cell checks with their bad cases, and a check that
+the checkout is left unchanged. `.ci/run` calls it.
 
     make signoff
 
@@ -132,6 +136,18 @@ and the own checks on its layout, with power, IR drop and current density at
 the fast and slow corners. Its first sign-off run lacks a record, which
 `signoff run signoff/meilen_bd_low_power.toml --release --record` writes.
 
+    make compact-signoff
+
+builds release 3.0 in the same checkout: release 2.0's sources (`make
+lp-src`), the flow variant `low_power_compact` on the compact outline with its
+spare cells, the ECO into `low_power_compact_eco`, the GDS, the whole sign-off
+run of `signoff/meilen_bd_compact.toml` (goals `die_area_um2` at most
+4,650,000 um2 and `power_mw` at most 80.0 mW), and the own checks on its
+layout: pin list against release 1.1's, spare cells and their table, power, IR
+drop and current density at the fast and slow corners and at sustained
+100 Msps, and release 3.0's floorplan bars. Like release 2.0, its first
+sign-off run lacks a record, which a run of its own writes.
+
 Pictures go to `build/pictures` (`build/pictures/skip_empty` for release
 1.2), and `make record-pictures` copies one set into `runs/` for the run whose
 figures are committed, as `SIGNOFF_RECORD=--record` does for the figures.
@@ -154,6 +170,12 @@ figures are committed, as `SIGNOFF_RECORD=--record` does for the figures.
 | `make power-estimate` | power at the workload of a placed or tree database (`ESTIMATE_ODB`), from release 1.2's sign-off activity |
 | `make lp-corner-fast`, `make lp-corner-slow`, `make lp-corner-power` | release 2.0's power, IR drop and current density at a corner, and each corner against 1.25 times typical |
 | `make power-breakdown`, `make power-breakdown-bad` | power at the workload by group, by unit and for the clock gating candidates, from sign-off's power check inputs in `POWER_SIGNOFF_OUT` (`build/signoff/skip_empty` by default, runs/power_release_1_2.rst), or a changed activity shown failing |
+| `make lp-peak-typ`, `make lp-peak-fast`, `make lp-peak-power`, `make lp-peak-power-bad`, `make cp-peak` | power over the workload's saturated interval (sustained 100 Msps) at the typical and fast corners, with IR drop and current density at the fast figure, for release 2.0 (or release 3.0 with `cp-peak`), and the report check shown failing |
+| `make compact-place`, `make cp-ci-flow`, `make cp-bench`, `make cp-ci-spares` | release 3.0's variant through placement with its CI checks, sign-off's lock, design and bench of its configuration, and the spare checks on the placed database |
+| `make compact-pin-list`, `make compact-pin-list-bad` | release 3.0's pin list against release 1.1's in every column but the bond coordinates, and a list with two pads swapped shown failing |
+| `make check-floorplan-compact-bad` | release 3.0's floorplan bars failing on a die grown by 100 um |
+| `make cp-corner-fast`, `make cp-corner-slow`, `make cp-corner-power` | release 3.0's power, IR drop and current density at the fast and slow corners |
+| `make clock-tree-parasitics-bad`, `make clock-tree-unloaded-bad` | the clock-tree check failing on a net without parasitics and on an unloaded clock buffer |
 | `make spare-cells`, `make spare-cells-bad`, `make spare-table` | release 3.0's spare cells on a layout (`SPARES_ODB`, by default the final one), bad cases with an output on a working net and an open input shown failing, and the table `doc/meilen_bd_compact_spares.csv` (generated) |
 
 ## Documents
