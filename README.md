@@ -99,10 +99,11 @@ database, the floorplan check, the bad cases of the pin list comparison and
 of the ECO copy, sign-off's `lock`, `design` and `bench` of the release 1.2
 configuration on the patched copy, the same for release 2.0 with the bad cases
 of its patch, the low_power variant through placement with its constraint,
-supply and floorplan checks and the early sign-off on its placed database, and
+supply and floorplan checks and the early sign-off on its placed database,
 sign-off's `lock`, `design` and `bench` of release 3.0, its pin list against
 release 1.1's with a bad case, the compact variant through placement with its
-constraint, supply and floorplan checks, release 3.0's floorplan bars failing
+constraint, supply and floorplan checks and the early sign-off on its placed
+database, release 3.0's floorplan bars failing
 on a grown die, the spare cell checks with their bad cases, and a check that
 the checkout is left unchanged. `.ci/run` calls it.
 
