@@ -209,8 +209,9 @@ in ``build/checks/low_power``, and adds these.
      - ``CLOCK_UNLOADED_KNOWN`` lets
        ``clkbuf_1_0__f_clock_tap_channel_0_1_out`` pass, a leaf buffer that
        the tree builder made for ``u_rfifo``'s A_BIST_CLK and that the join
-       of A_BIST_CLK to A_CLK left without a load. No other release's target
-       lists it, so the check fails on it in releases 1.1 and 1.2.
+       of A_BIST_CLK to A_CLK left without a load. Releases 1.1 and 1.2 have
+       the same buffer, and their targets list it too. Release 3.0's lists
+       none.
    * - ``clock-tree-gate-bad``
      - A gate behind four delay cells must break the insertion limit.
    * - ``clock-tree-parasitics-bad``
@@ -240,6 +241,42 @@ macro figures. Its bad case halves the clock activity of ``clock_root``.
 ``make power-estimate`` is not a check. It applies release 1.2's sign-off
 activity by name to a placed or tree database, for judging a change before
 routing.
+
+Release 3.0 layout
+------------------
+
+``make compact-signoff`` runs the same own checks on release 3.0's layout, in
+``build/checks/compact``, with these differences and additions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+   * - ``pin-list``
+     - The layout's list against ``doc/meilen_bd_compact_pins.csv``.
+   * - ``compact-pin-list``, ``compact-pin-list-bad``
+     - ``scripts/compare_pin_lists.py``: release 3.0's list equals release
+       1.1's in every column but ``bond_x_um`` and ``bond_y_um``, row by row.
+       A list with ``rst_n`` and ``test_mode`` swapped fails.
+   * - ``check-floorplan``
+     - Release 3.0's bars (``FLOORPLAN_BARS=compact``): die 1,760 to
+       1,937 um wide and 2,400 to 2,642 um tall and at most
+       4,650,000 um\ :sup:`2`, core aspect 1.35 to 1.9, utilization 62% to
+       74%, east column at least 264 um, correlator region 500 to 800 um on
+       each side. Every release's check also fails a north pin edge that
+       faces an MX row. ``check-floorplan-compact-bad`` grows the die by
+       100 um and must fail.
+   * - ``cp-spare-table``, ``spare-cells``, ``spare-cells-bad``
+     - The final layout's spare table, which sign-off's ``rebuilt`` check
+       compares with ``doc/meilen_bd_compact_spares.csv``, and the spare cell
+       check below.
+   * - ``cp-corner-fast``, ``cp-corner-slow``, ``cp-corner-power``
+     - As for release 2.0, with ``signoff/meilen_bd_compact_corner.toml``.
+   * - ``cp-peak``
+     - Power over the workload's saturated interval at the typical and fast
+       corners, IR drop and current density at the fast figure, and the
+       reports' check (``scripts/peak_power.py``).
 
 Release 3.0 spare cells
 -----------------------
