@@ -263,6 +263,47 @@ proc size_capacitance_violators {} {
 }
 size_capacitance_violators
 
+# clock nets over the fanout limit
+# In release 3.0 the east column's zone east_2 holds eight clock gate copies, whose delay chains hang with the tap on
+# one reach buffer of the trunk, nine loads against the kit's limit of eight. ECO_CLOCK_FANOUT gives such a driver a
+# twin on the same input, beside it, which takes the loads furthest from the driver beyond the first seven.
+if {[info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT)} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clock_|clkbuf_)} [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+    set twin_net [odb::dbNet_create $block [$inst getName]_twin_out]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    $twin setLocation $driver_x $driver_y
+    $twin setPlacementStatus PLACED
+    foreach entry [lrange [lsort -integer -index 1 $loads] 7 end] {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    puts "eco: [$inst getName] drove [llength $loads] loads, [expr {[llength $loads] - 7}] moved to [$twin getName]"
+  }
+}
+
 # setup and hold
 # Sizing goes first, so that the buffering after it works on what sizing cannot mend and strings no new repeaters on
 # the paths that the flow's repair had buffered. Removing the flow's rebuffer strings with remove_buffers took the
