@@ -810,6 +810,30 @@ No mutant of this draw lies in the gated logic. The gate-level runs of the
 project (scan shift through all eight chains, BIST on the netlist, four-state
 reset, latency) passed on release 2.0's final netlist as well.
 
+Release 3.0
+-----------
+
+Release 3.0 has release 2.0's sources, testbench, cases and workload, so
+``signoff/meilen_bd_compact.toml`` judges the same copy in
+``build/low_power/src`` with the same eleven runs, and its bench, coverage and
+mutant figures are release 2.0's. What is new is the layout: the compact
+outline, the spare cells and the flow changes listed in the specification's
+section Release 3.0. The gate-level runs therefore matter most.
+
+- Scan shift runs through all eight chains on release 3.0's final netlist.
+  The spare flip-flops (``spare_*``) join no chain, and the chain trace
+  counts neither them nor their tie cells as strays.
+- The BIST run on the netlist, the four-state reset run and the latency
+  check run on the final netlist as for release 2.0.
+- Sign-off's ``equiv`` proves the same 5,097 registers as for release 2.0.
+  The spare flip-flops have no counterpart in the RTL, and sign-off leaves
+  them out without a listing.
+- ``make spare-cells`` checks every spare input on a tie net of the spares,
+  every spare output open, the supplies connected, the cells locked and kept,
+  and the spare area between 0.7% and 1.5% of the standard cells.
+  ``spare-cells-bad`` shows it failing with one output on a working net and
+  with one input left open.
+
 Gate-level simulations
 ----------------------
 
