@@ -934,6 +934,46 @@ The west pads now fill their side, so the sample bus spreads over about
 1,700 um instead of being packed from the south corner. The package's
 bond wires follow the table, and no pad changes side or order.
 
+Power
+~~~~~
+
+Sign-off's power of release 3.0 at the workload, typical corner, is 60.64 mW
+(run 23), 1.7 mW under release 2.0's, from a shorter trunk and tree. At the
+fast and slow corners it is 74.92 mW (1.236 times) and 48.93 mW (0.807
+times). At the sustained 100 Msps (the workload's saturated interval) it is
+83.55 mW at the typical corner and 103.74 mW at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Power
+     - IR drop
+     - Current density at 1.25 times, worst item
+   * - Workload, typical
+     - 60.64 mW
+     - 0.49%
+     - 71.1% of the bar (VDD pad connection)
+   * - Workload, fast
+     - 74.92 mW
+     - 0.50%
+     - 79.5%
+   * - Workload, slow
+     - 48.93 mW
+     - 0.49%
+     - 64.1%
+   * - Sustained, fast
+     - 103.74 mW
+     - 0.65%
+     - 108.6% (VDD pad connection), 101.3% (VSS Metal1 rail)
+
+The grid holds at the workload at every corner but not at peak load at the
+fast corner, where the TopMetal1 connection of the north side's first VDD pad
+and one VSS Metal1 rail at the correlator's west edge exceed 70% of the DC
+limit at 1.25 times the power. A board that runs release 3.0 at sustained
+100 Msps at the fast corner's supply and temperature is outside the grid's
+rating until the grid is changed (runs/release_3_0.rst).
+
 Open items
 ----------
 

@@ -304,3 +304,13 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - 23 after repair
      - not run
      - not read
+   * - :doc:`release_3_0`, run 23 (clean checkout of ``bed61d3``, release 3.0's ECO on from ``6c6ce6e``), all four releases
+     - GDS of releases 1.1, 1.2, 2.0 and 3.0; SIGNOFF PASS for 1.1, 1.2 and 2.0 with the record compared (1.1 and 1.2
+       after an out-of-memory stop, rerun); 3.0 passes every check but the record, which a run of its own wrote;
+       3.0's peak-load current density fails
+     - +0.208 (1.1), +0.205 (1.2), +0.063 (2.0), +0.261 (3.0)
+     - 0
+     - +0.060 (3.0, func and scan_shift); 1.1 to 2.0 as run 20
+     - 0
+     - 0
+     - 761,908 (3.0, spares included)

@@ -11,67 +11,79 @@ SRAM macros and a ring of 57 pads, implemented flat as one level `meilen_bd`.
 
 <img src="runs/meilen_bd_units.png" alt="routed layout by unit" height="400">
 
-The design has three releases. Release 1.1 is the base design, release 1.2
+The design has four releases. Release 1.1 is the base design, release 1.2
 adds `CTRL.skip_empty` (no descriptor for an empty slot, see the interface
-document) as an ECO on release 1.1's final layout, and release 2.0 is release
+document) as an ECO on release 1.1's final layout, release 2.0 is release
 1.2's function laid out afresh for power, with 18 clock gates and a smaller
-clock tree. All three are **signed off by the sign-off command**. For release
-2.0, `signoff run signoff/meilen_bd_low_power.toml --release` on run 20's
-build gave `SIGNOFF PASS meilen_bd-low_power: 30 passed` at 62.36 mW against
-the goal of 80.0 mW (runs/release_2_0.rst).
+clock tree, and release 3.0 is release 2.0 on a die 15% smaller, 1,916 x
+2,426 um, for a cheaper part with the same pinout, with 546 spare cells.
+All four are **signed off by the sign-off command**. For release 3.0,
+`signoff run signoff/meilen_bd_compact.toml --release` on run 23's build gave
+RELEASE_LINE at 4,648,216 um2 of die against the goal of 4,650,000 um2 and
+60.64 mW against 80.0 mW (runs/release_3_0.rst).
 
-- Release 1.1 was signed off on run 14, one `make signoff` from a clean
-  checkout of commit `f00f64d` (runs/closing_runs.rst), and rebuilt with the
-  same figures by runs 15, 16 and 20.
-- Release 1.2 was built by `make eco-signoff` in run 15's checkout at commit
-  `bd88cc3` (runs/eco_skip_empty.rst), and again by runs 16 and 20.
-- Run 20 built all three from one clean checkout of commit `30e12c7`, with
-  `FLOW_THREADS`/`SIGNOFF_THREADS` of 8 for release 1.1 and 6 for the others,
-  and the records of releases 1.1 and 1.2 compared, not rewritten: `make
-  signoff` gave `SIGNOFF PASS meilen_bd: 30 passed` (record 19 of 19) and
-  `checks: 12 passed, 0 failed` after 1 h 44 min, and `make eco-signoff`,
-  started once release 1.1's final database was written, gave `SIGNOFF PASS
-  meilen_bd-skip_empty: 31 passed` and `checks: 14 passed, 0 failed` after
-  65 min, every figure equal to run 16's. Release 2.0's ECO stopped in its
-  first try with `RSZ-0074` in a new slew round. The checkout was
-  fast-forwarded to `8dcbb6d`, which changes only that round of
-  `flow/eco.tcl` (the low_power variants alone run it) and documents, and `make low-power-signoff` went on
-  from the routed database in the same checkout: 29 sign-off checks passed
-  and the record, new for this configuration, was missing, and 17 of 18 own
-  checks passed, the other being that sign-off run. A run of its own wrote
-  the record (`SIGNOFF PASS`, 17 figures), and the release run followed
-  (runs/release_2_0.rst).
+<img src="runs/compact/meilen_bd_units.png" alt="release 3.0 routed layout by unit" height="400">
+
+Run 23 built all four releases from one clean checkout of commit `bed61d3`,
+with `FLOW_THREADS`/`SIGNOFF_THREADS` of 8 for release 1.1 and 6 for the
+others, and the records of releases 1.1, 1.2 and 2.0 compared, not rewritten.
+Three things departed from one `make` each (runs/release_3_0.rst):
+
+- The four sign-off runs together ran the machine out of memory. The kernel
+  killed part of release 1.1's sign-off run and release 1.2's was stopped by
+  hand. Both were run again in the same checkout with no file changed:
+  `SIGNOFF PASS meilen_bd: 30 passed` for release 1.1 and `SIGNOFF PASS
+  meilen_bd-skip_empty: 31 passed` (`checks: 14 passed, 0 failed`) for release
+  1.2, every figure equal to run 20's.
+- Release 3.0's first sign-off failed one check (a clock buffer with nine
+  loads against the limit of eight). The checkout was fast-forwarded to
+  `6c6ce6e`, which adds an ECO step under release 3.0's condition only, and
+  `make compact-signoff` went on from the routed database, so release 3.0's
+  ECO, GDS and checks come from `6c6ce6e` and its earlier stages from
+  `bed61d3`.
+- Release 2.0 passed as one `make low-power-signoff`: `SIGNOFF PASS
+  meilen_bd-low_power: 30 passed` and `checks: 24 passed, 0 failed`, every
+  figure equal to run 20's. The `base` and `low_power` databases after the
+  tree and after routing have run 20's checksums.
+
+Earlier builds: release 1.1 was signed off on run 14 (commit `f00f64d`,
+runs/closing_runs.rst) and rebuilt with the same figures by runs 15, 16, 20
+and 23. Release 1.2 was first built in run 15 (`bd88cc3`,
+runs/eco_skip_empty.rst). Release 2.0 was first signed off on run 20's build
+(`8dcbb6d`, runs/release_2_0.rst), which came from two commits in one
+checkout.
 
 The figures below come from run 14 for release 1.1, from run 15 for release
-1.2 and from run 20 for release 2.0 unless a row says otherwise.
+1.2, from run 20 for release 2.0 (run 23 gave the same) and from run 23 for
+release 3.0, unless a row says otherwise.
 
 RTL freeze was declared at `b8c908b`. One RTL change followed, with a report
 as its reason: `1d40f39` registers the estimator's window read data, since
 every routed layout missed setup on that path (runs/closure_by_class.rst).
 The RTL is now locked, and release 1.2's RTL change lives only in
-`eco/skip_empty.patch`.
+`eco/skip_empty.patch`. Release 3.0 changes no RTL.
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (run 14, run 15 the same) | Release 1.2 (run 15) | Release 2.0 (run 20, commit `8dcbb6d`) |
-|---|---|---|---|---|
-| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.208 ns (func, mbist, slow), +4.51 ns (scan_shift) | +0.205 ns (func, mbist, slow), +4.45 ns (scan_shift) | +0.063 ns (func, slow), +0.174 ns (mbist, slow), +6.14 ns (scan_shift) |
-| Setup and hold, every mode and corner | met | worst hold +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.045 ns (func, fast), +0.016 ns (scan_shift, fast) |
-| Throughput | one sample per core cycle, no FIFO overrun | `sample_overruns` 0 (bench run `workload`) | 0 | 0 |
-| Report rate | one descriptor per 16 core cycles | 16.00 (bench run `workload`) | 16.00 | 16.00 |
-| FIFO output to threshold decision | at most 11 core cycles | 7 (`make latency`) | 7, on the patched RTL | 7, on the gated RTL |
-| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,133 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | 54,147 placed: 13 added by the ECO (12 logic cells and a buffer), one antenna diode and 10 fill cells | 43,693 cells after synthesis, 51,806 placed, with 45 clock gate copies |
-| Utilization, outline | 53%, die at most 5,478,000 um2 | 54.73% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | 54.74%, outline unchanged | 53.18%, outline unchanged |
-| ECO part | at most 100 cells added, none moved or removed | | 13 added, 0 moved, 0 removed, 0 resized, 42 nets rerouted | |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.287 ns and 0.457 ns at the slow corner (0.213 ns and 0.143 ns of margin) (`make clock-tree`) | the same, with 4,745 sinks for 4,744 | 3.472 ns and 0.547 ns at the slow corner over 4,750 sinks, 2,143 of them behind gates (`make clock-tree` with the counters' gate nets read; run 20's check missed them and read 3.398 ns and 0.473 ns) |
-| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.94 ns | met | met, port skew 0.87 ns |
-| Clock slew | 150 ps at typical | 55 ps | met | 107 ps |
-| Static IR drop | 1.6% at the workload's power | 0.74% (8.9 mV) at 87.8 mW typical; 0.76% at the fast corner's 108.9 mW, 0.74% at the slow corner's 70.4 mW (runs/power_corners.rst) | 0.74% (8.9 mV) at 87.8 mW | 0.52% (6.2 mV) at 62.36 mW typical; 0.53% at the fast corner's 77.08 mW, 0.52% at the slow corner's 50.29 mW |
-| Current density | under 70% of the DC limit at 1.25 times | worst 81.4% of that bar (VSS Metal1 rail); 91.4% and 73.1% at 1.25 times the fast and slow corners' own power (`make current-density`) | 81.4% | worst 40.1% of the bar (VSS Metal1 rail); 45.0% and 36.2% at 1.25 times the fast and slow corners' own power |
-| DRC, LVS | clean | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 (default draw, run 15); 29 of 30, 17 of 20 (`--seed 2`), 27 of 30, 17 of 20 (`--seed 1`), 30 of 30, 18 of 20 (`--seed 3`) on `ba9a6af` with run `bist_faults` | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) |
-| Coverage | 90% lines and branches | 99.3% lines, 98.8% branches | 99.3% lines (992 of 999), 98.8% branches (414 of 419) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) |
-| Power at the workload, typical corner | release 2.0 at most 80.0 mW | 87.8 mW | 87.81 mW | 62.36 mW (`power_mw`), 1.236 times at the fast corner, 0.806 times at the slow corner |
+| Target | Specification | Release 1.1 (run 14, run 15 the same) | Release 1.2 (run 15) | Release 2.0 (run 20, commit `8dcbb6d`) | Release 3.0 (run 23, commits `bed61d3` and `6c6ce6e`) |
+|---|---|---|---|---|---|
+| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.208 ns (func, mbist, slow), +4.51 ns (scan_shift) | +0.205 ns (func, mbist, slow), +4.45 ns (scan_shift) | +0.063 ns (func, slow), +0.174 ns (mbist, slow), +6.14 ns (scan_shift) | +0.261 ns (func, mbist, slow), +8.06 ns (scan_shift) |
+| Setup and hold, every mode and corner | met | worst hold +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.045 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.060 ns (func, fast), +0.060 ns (scan_shift, fast) |
+| Throughput | one sample per core cycle, no FIFO overrun | `sample_overruns` 0 (bench run `workload`) | 0 | 0 | 0 |
+| Report rate | one descriptor per 16 core cycles | 16.00 (bench run `workload`) | 16.00 | 16.00 | 16.00 |
+| FIFO output to threshold decision | at most 11 core cycles | 7 (`make latency`) | 7, on the patched RTL | 7, on the gated RTL | 7, on the gated RTL |
+| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,133 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | 54,147 placed: 13 added by the ECO (12 logic cells and a buffer), one antenna diode and 10 fill cells | 43,693 cells after synthesis, 51,806 placed, with 45 clock gate copies | 43,693 cells after synthesis, 52,347 placed, with 546 spare cells |
+| Utilization, outline | 53%, die at most 5,478,000 um2 | 54.73% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | 54.74%, outline unchanged | 53.18%, outline unchanged | release 3.0: die at most 4,650,000 um2; 4,648,216 um2 (1,916 x 2,426 um), core 1,195.68 x 1,701.00 um, 67.3% utilization |
+| ECO part | at most 100 cells added, none moved or removed | | 13 added, 0 moved, 0 removed, 0 resized, 42 nets rerouted | |  |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.287 ns and 0.457 ns at the slow corner (0.213 ns and 0.143 ns of margin) (`make clock-tree`) | the same, with 4,745 sinks for 4,744 | 3.472 ns and 0.547 ns at the slow corner over 4,750 sinks, 2,143 of them behind gates (`make clock-tree` with the counters' gate nets read; run 20's check missed them and read 3.398 ns and 0.473 ns) | 3.129 ns and 0.484 ns at the slow corner over 4,750 sinks, 2,142 behind gates, every net with parasitics (`make clock-tree`) |
+| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.94 ns | met | met, port skew 0.87 ns | met, port skew 0.93 ns |
+| Clock slew | 150 ps at typical | 55 ps | met | 107 ps | 76 ps |
+| Static IR drop | 1.6% at the workload's power | 0.74% (8.9 mV) at 87.8 mW typical; 0.76% at the fast corner's 108.9 mW, 0.74% at the slow corner's 70.4 mW (runs/power_corners.rst) | 0.74% (8.9 mV) at 87.8 mW | 0.52% (6.2 mV) at 62.36 mW typical; 0.53% at the fast corner's 77.08 mW, 0.52% at the slow corner's 50.29 mW | 0.49% (5.9 mV) at 60.64 mW typical; at the fast corner's 74.92 mW and the slow corner's 48.93 mW in runs/release_3_0.rst |
+| Current density | under 70% of the DC limit at 1.25 times | worst 81.4% of that bar (VSS Metal1 rail); 91.4% and 73.1% at 1.25 times the fast and slow corners' own power (`make current-density`) | 81.4% | worst 40.1% of the bar (VSS Metal1 rail); 45.0% and 36.2% at 1.25 times the fast and slow corners' own power | worst 71.1% of the bar (VDD pad connection, TopMetal1); 79.5% and 64.1% at 1.25 times the fast and slow corners' own power |
+| DRC, LVS | clean | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 (default draw, run 15); 29 of 30, 17 of 20 (`--seed 2`), 27 of 30, 17 of 20 (`--seed 1`), 30 of 30, 18 of 20 (`--seed 3`) on `ba9a6af` with run `bist_faults` | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) |
+| Coverage | 90% lines and branches | 99.3% lines, 98.8% branches | 99.3% lines (992 of 999), 98.8% branches (414 of 419) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) |
+| Power at the workload, typical corner | release 2.0 at most 80.0 mW | 87.8 mW | 87.81 mW | 62.36 mW (`power_mw`), 1.236 times at the fast corner, 0.806 times at the slow corner | 60.64 mW (`power_mw`, goal 80.0 mW) |
 
 The fast corner's power is 1.240 times the typical figure, under the factor of
 1.25 that the IR drop and current density bars allow for, and the slow
@@ -197,22 +209,31 @@ figures are committed, as `SIGNOFF_RECORD=--record` does for the figures.
 
 Closed in this round:
 
-- Release 2.0, release 1.2's function at 62.36 mW against the goal of
-  80.0 mW (runs/release_2_0.rst). The power breakdown of release 1.2
-  (runs/power_release_1_2.rst) found 31.4 mW in the tree builder's `buf_16`
-  buffers and 25.6 mW in register clock pins. The flow variant `low_power`
-  builds the tree from `buf_8` without dummy loads and keeps the trunk, and
-  `power/low_power.patch` puts 18 clock gates (`rtl/clk_gate.sv`,
-  `sg13g2_slgcp_1`, open in scan shift from `scan_en`) on the delay line,
-  the adder tree, the BIST capture registers and the register file's
-  configuration, read and counter registers. The tree hook copies each gate
-  into every tap zone of its registers, and the balance step and the
-  clock-tree check count every register behind a gate. The plan and its
-  review are in the specification (section Release 2.0) and in the design
-  review's rows DR-20 to DR-27, and the trials in runs/low_power_trials.rst.
-- Power at the fast and slow corners for release 2.0 (1.236 and 0.806 times
-  typical), each with IR drop and current density at its own power.
-- `runs/eco_skip_empty.rst` now names the ECO's register an `sdfrbpq_1`.
+- Release 3.0, release 2.0 on a die of 4,648,216 um2 against the goal of
+  4,650,000 um2, at 60.64 mW, signed off by the sign-off command
+  (runs/release_3_0.rst). Three outlines were taken to global route
+  (runs/floorplan_study_3_0.rst) and the wide one, 1,916 x 2,426 um, was
+  chosen. The specification's section Release 3.0 derives the outline, pad
+  ring, macro places, grid pitches, clock and spare cells, and the design
+  review's rows DR-28 to DR-38 cover the plan's findings. The pin list
+  `doc/meilen_bd_compact_pins.csv` equals release 1.1's but for the bond
+  coordinates. The 546 spare cells are listed in
+  `doc/meilen_bd_compact_spares.csv` and checked by `make spare-cells`.
+- Power at sustained 100 Msps for release 2.0 (85.05 mW typical, 105.63 mW
+  fast, grid within its bars, runs/peak_load_release_2_0.rst) and release 3.0
+  (83.55 mW and 103.74 mW, see Open).
+- The clock-tree check reads parasitics for every net (the counters' gate
+  copies had been lost through a module path), fails on a net without them
+  and on an unloaded clock cell, and lists the one known unloaded buffer of
+  releases 1.1 to 2.0 with its cause (runs/clock_parasitics.rst). Release
+  2.0's insertion and skew with every net read are 3.472 ns and 0.547 ns.
+  Release 3.0's variants remove such buffers and take flat names.
+- Release 2.0's worst setup path is explained (runs/setup_path_release_2_0.rst):
+  its data path grew by 1.17 ns and the clocks cost 0.046 ns.
+- Why the ECO stops short of its hold margin in scan shift
+  (runs/scan_shift_hold.rst). Release 3.0 reaches it: +0.060 ns.
+- Releases 1.1, 1.2 and 2.0 rebuilt in run 23 with every figure equal to run
+  20's and release 2.0 from one commit.
 
 Earlier rounds (runs/closing_runs.rst, runs/closure_by_class.rst) closed
 setup and hold at every corner, the gate-level scan shift test, the report
@@ -221,40 +242,34 @@ hand-off views and the committed pin list.
 
 Open:
 
+- Release 3.0's grid fails at peak load at the fast corner. At 1.25 times
+  the sustained 103.74 mW the current density check finds a VDD pad
+  connection at 108.6% and a VSS Metal1 rail at 101.3% of the bar (run 23,
+  `make cp-peak`). At the workload every corner passes (worst 79.5%). The fix
+  changes the grid and needs a new build. The miss stands in
+  `signoff/pending` under the project's own key.
+- Release 3.0's ECO, GDS and checks come from `6c6ce6e`, and its earlier
+  stages from `bed61d3`, in run 23's one checkout (two commits). In run 23
+  releases 1.1 and 1.2 had their sign-off runs repeated after an
+  out-of-memory stop.
 - The mutants listed in the verification document as unobservable at the
   pins are argued, not proved. With the project's macro models, sign-off no
   longer sets aside two idle-pin mutants (default draw `mbist wen_q` never
   reset, `--seed 1` `drain dropped_q` loaded during a restart), which now
-  count as survivors; the bars still pass, in release 2.0 too.
-- Scan shift hold at the fast corner is +0.016 ns, thin against the ECO's
-  hold margin of 0.03 ns, in all three releases. Release 2.0's setup slack is
-  +0.063 ns at the slow corner (func), thinner than release 1.1's +0.208 ns.
-  Its path (BIST state into the estimator's divider) lost 1.17 ns in the data
-  path against release 1.1's copy of it and 0.046 ns in the clocks (record
-  Worst setup path of release 2.0).
+  count as survivors; the bars still pass, in releases 2.0 and 3.0 too.
+- Scan shift hold at the fast corner stays +0.016 ns in releases 1.1, 1.2
+  and 2.0, whose layouts are kept. Release 2.0's setup slack is +0.063 ns at
+  the slow corner and its insertion delay 3.472 ns, 0.028 ns under the bar.
 - One clock-tree buffer (`clkbuf_1_0__f_clock_tap_channel_0_1_out`) drives
-  no load in releases 1.1, 1.2 and 2.0. The clock-tree check fails on an
-  unloaded clock cell, and the targets of those three releases list this one
-  as a known exception with its cause. Release 3.0's variants remove such
-  buffers (`CLOCK_PRUNE_UNLOADED`).
-- Release 2.0's insertion delay is 3.472 ns at the slow corner, 0.028 ns
-  under its bar, once the counters' gate nets are read.
+  no load in releases 1.1, 1.2 and 2.0, listed by their targets as a known
+  exception.
+- The worst current item of release 3.0 is a pad connection at 71.1% of the
+  bar at the typical workload, against release 2.0's 40.1%.
 - No ATPG and no capture pattern exist; only scan shift is tested.
 - In release 1.2's `[frozen]` table the one `except` is the new register,
   which is a new sink of the clock tree. The fill removed under the new cells
   needs no entry, since the check does not count fill, and an entry for it
   fails as matching no change.
-- Release 2.0's power rests on the workload's activity, in which the
-  correlator's gates are open in 0.411 of the cycles. At the sustained
-  100 Msps (0.727) the tree database's estimate rises by about 4.7 mW, which
-  no sign-off run measured.
-- The flow's own parasitics and the own checks find no parasitics for the
-  delay buffers of the counters' nine gate copies, whose names run through a
-  module path that the flat database lacks (`STA-1650` warnings). Sign-off's
-  own timing reads them.
-- Release 2.0 was built in run 20's checkout after a fast-forward from
-  `30e12c7` to `8dcbb6d` (the ECO's slew round in the low_power variants),
-  so the three releases of run 20 come from one checkout but two commits.
 
 Releases:
 
@@ -270,8 +285,10 @@ Releases:
   signoff/meilen_bd_low_power.toml --release` on that build gave `SIGNOFF
   PASS meilen_bd-low_power: 30 passed` (record 19 of 19), after a run of its
   own wrote the record (runs/release_2_0.rst).
-  The open items above go with all three releases.
+- Release 3.0 is commits `bed61d3` and `6c6ce6e` with the layout of run 23:
+  `signoff run signoff/meilen_bd_compact.toml --release` on that build gave
+  RELEASE_LINE, after a run of its own wrote the record
+  (runs/release_3_0.rst). Its grid misses its bar at peak load (Open).
+  The open items above go with the releases they name.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 18 checks, 0
-failed, on `cfdb009` in 19 min at 4 threads beside run 20, and on `a11d3a2` and
-`1a1b4f4`; the commits after `cfdb009` change only documents and records.
+CI_LINE
