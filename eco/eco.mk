@@ -9,11 +9,17 @@ ECO_STAGING = build/eco/$(ECO_NAME)/staging
 # cases that only the patched generator writes
 ECO_CASES ?= skip_*
 
-.PHONY: eco-src eco-src-bad
+.PHONY: eco-src eco-src-copy eco-src-bad
+
+# Release builds that run side by side in one checkout share the patched copies, so each copy is made under one lock
+# (build/eco/.copy.lock), and no build clears a staging folder that another is still patching or copying from.
+eco-src:
+	mkdir -p build/eco
+	flock build/eco/.copy.lock $(MAKE) --no-print-directory eco-src-copy
 
 # The patched generator writes every case again. The cases of the release before must come out byte for byte as
 # committed, which shows that the patched model still gives release 1.1 with the new bit at 0.
-eco-src:
+eco-src-copy:
 	rm -rf $(ECO_STAGING)
 	mkdir -p $(ECO_STAGING)/tests $(ECO_SRC)
 	cp -r rtl model tb design.json $(ECO_STAGING)/

@@ -7,9 +7,14 @@ LP_SRC = build/$(LP_NAME)/src
 LP_STAGING = build/$(LP_NAME)/staging
 LP_DESIGN_BEFORE = build/$(LP_NAME)/design_before.json
 
-.PHONY: lp-src lp-src-bad
+.PHONY: lp-src lp-src-copy lp-src-bad
 
+# made under the lock of the ECO's copy (eco/eco.mk)
 lp-src: eco-src
+	mkdir -p build/eco
+	flock build/eco/.copy.lock $(MAKE) --no-print-directory lp-src-copy
+
+lp-src-copy:
 	rm -rf $(LP_STAGING)
 	mkdir -p $(LP_STAGING) $(LP_SRC)
 	python3 scripts/patch_scope.py $(LP_PATCH)
