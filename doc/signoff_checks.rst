@@ -102,8 +102,13 @@ Current density
 The limits are read from the technology LEF, in mA per um of width on metal
 layers and in mA per cut on cut layers. Each metal segment is sized by the
 widest supply shape that holds both of its nodes, measured across the
-segment. Where the nodes lie on abutting shapes (pad ring cells, a strap
-ending on the ring) the narrower of the two is used. Via segments that touch
+segment. A slanted segment, which the solver draws between the nodes of
+neighbouring pad ring cells, is measured across its longer side, so that a
+supply bus that runs along the ring through a 1 um I/O filler counts at the
+bus's 18 um, as in the pads on either side. Until release 3.0's second build
+the smaller side of the shape was taken, which judged such a bus at 1 um.
+Where the nodes lie on abutting shapes (pad ring cells, a strap ending on the
+ring) the narrower of the two is used. Via segments that touch
 one via array are summed before the array is judged against its cut count.
 Segments between a rail and a standard cell's own pin shape belong to the
 cell and are counted but not judged. A segment that cannot be placed on any
@@ -121,9 +126,13 @@ worst point marked. Without ImageMagick the check still runs and prints that
 it drew no picture.
 
 The hand-made inputs in ``tests/cases/current_density_ok`` and
-``current_density_over`` hold five segments each on the placed grid. The
+``current_density_over`` hold segments on release 1.1's placed grid. The
 first passes and the second, with 1.8 mA through a five-cut Via1 array, fails
-at 160.7% of the bar.
+at 160.7% of the bar. The first also holds a slanted segment of 50 mA along
+the west pad ring's VDD bus from a 1 um filler into ``u_pad_vdd_west``, which
+passes at 33.1% of the bar at 18 um (the earlier rule judged it at 1 um,
+595.2%), and ``current_density_slanted_over`` puts 200 mA on the same
+segment, which fails at 132.3% of the bar, 18 um wide.
 
 Pin list
 ~~~~~~~~

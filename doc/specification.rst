@@ -859,10 +859,11 @@ Power grid
 ~~~~~~~~~~
 
 The grid keeps release 2.0's structure and strap width. The TopMetal1 and
-TopMetal2 pitches are set so that the straps end 13.6 um from both core edges,
-77.9 um for the 16 vertical straps and 76.08 um for the 23 horizontal ones,
-against 75.6 um in release 2.0. The bars are 1.6% of drop at the measured
-power, and 70% of the DC limit with the measured currents scaled by 1.25.
+TopMetal2 pitches are set so that the straps end about 12.5 um from both core
+edges: 68.73 um for the vertical straps (18 VSS and 17 VDD) and 76.08 um for
+the horizontal ones (23 VSS and 22 VDD), against 75.6 um in release 2.0. The
+bars are 1.6% of drop at the measured power, and 70% of the DC limit with the
+measured currents scaled by 1.25.
 
 The current is no lower for the smaller core. Power per core area rises by
 1.26 times, the 23 horizontal straps each carry about 1.22 times the current
@@ -872,6 +873,16 @@ denser. Release 2.0's worst current was 40.1% of the bar at the workload's
 Metal1 rail. Scaled by those ratios, release 3.0's fast sustained case could
 reach the bar, so it is measured on the first routed layout, and the vertical
 pitch over the densest rows is the first thing to tighten if it fails.
+
+The first build of record (run 23) had a vertical pitch of 77.9 um (16 VSS and
+15 VDD straps), and its fast sustained case put a VSS Metal1 rail at the
+correlator's west edge at 101.3% of the bar, beside a VSS strap. A rail
+carries the current of the cells between the strap and the midpoint to the
+next one, so the current at the strap scales with the pitch: 68.73 um gives
+68.73 / 77.9 = 0.88 of it, about 89% of the bar, for four more straps. The
+same run's worst pad connection, 108.6%, was a slanted solver segment along
+the west pad ring's 18 um VDD bus through a 1 um I/O filler, which the check
+then sized at 1 um; sized across the bus it is about 6%.
 
 Clock
 ~~~~~

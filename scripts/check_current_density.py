@@ -233,13 +233,15 @@ def write_map(path, title, pixels, full_scale, scale_title, ticks, over_label, w
 
 
 # widest shape that holds every point, across the segment's direction
+# A slanted segment (the solver joins the nodes of neighbouring pad ring cells that way) is taken along its longer
+# side: a bus that runs along the pad ring through a 1 um filler is as wide there as in the pads on either side.
 def widest(shapes, points, x0, y0, x1, y1):
     best = None
     for box, label in shapes.get(bucket_of(*points[0]), []):
         if all(inside(box, x, y) for x, y in points):
-            if y0 == y1 and x0 != x1:
+            if abs(x1 - x0) > abs(y1 - y0):
                 width = box[3] - box[1]
-            elif x0 == x1 and y0 != y1:
+            elif abs(y1 - y0) > abs(x1 - x0):
                 width = box[2] - box[0]
             else:
                 width = min(box[2] - box[0], box[3] - box[1])

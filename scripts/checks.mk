@@ -56,7 +56,8 @@ DENSITY = openroad -python -no_splash -exit scripts/check_current_density.py
 current-density:
 	$(DENSITY_ENV) DENSITY_IR=$(IR_DIR) DENSITY_ODB=$(FINAL_ODB) DENSITY_PICTURES=$(DENSITY_PICTURES) $(DENSITY)
 
-# The hand-made segments lie on the placed grid. The first set must pass, the second has one via stack over its bar.
+# The hand-made segments lie on the placed grid. The first set must pass, the second has one via stack over its bar, and
+# the third a slanted segment along the west pad ring's supply bus over its bar at the bus's 18 um width.
 current-density-bad:
 	mkdir -p $(CHECK_WORK)
 	$(DENSITY_ENV) DENSITY_IR=tests/cases/current_density_ok DENSITY_ODB=$(PLACED_ODB) $(DENSITY)
@@ -64,6 +65,10 @@ current-density-bad:
 		> $(CHECK_WORK)/current_density_bad.log 2>&1
 	cat $(CHECK_WORK)/current_density_bad.log
 	grep -q "^FAIL: VDD via stack on Via1 carries" $(CHECK_WORK)/current_density_bad.log
+	! $(DENSITY_ENV) DENSITY_IR=tests/cases/current_density_slanted_over DENSITY_ODB=$(PLACED_ODB) $(DENSITY) \
+		> $(CHECK_WORK)/current_density_slanted.log 2>&1
+	cat $(CHECK_WORK)/current_density_slanted.log
+	grep -q "^FAIL: VDD pad connection on TopMetal1 carries .* 18 um wide$$" $(CHECK_WORK)/current_density_slanted.log
 
 # pin list against the specification's pin table and the committed list
 PIN_LIST ?= $(CHECK_WORK)/meilen_bd_pins.csv
