@@ -40,7 +40,7 @@ own-tests-bad:
 include flow/flow.mk
 include scripts/checks.mk
 
-CI_TARGETS = checkout-status bench coverage mutants model-test own-tests own-tests-bad ci-flow flow-checks-bad \
+CI_TARGETS = checkout-status bench coverage mutants model-test own-tests own-tests-bad ci-flow flow-checks-bad current-density-bad \
 	check-floorplan-bad pin-list-bad eco-src-bad eco-bench lp-src-bad lp-bench lp-ci-flow compact-pin-list \
 	compact-pin-list-bad cp-bench cp-ci-flow check-floorplan-compact-bad cp-ci-spares checkout-unchanged-bad \
 	checkout-unchanged

@@ -188,6 +188,7 @@ figures are committed, as `SIGNOFF_RECORD=--record` does for the figures.
 | `make compact-pin-list`, `make compact-pin-list-bad` | release 3.0's pin list against release 1.1's in every column but the bond coordinates, and a list with two pads swapped shown failing |
 | `make check-floorplan-compact-bad` | release 3.0's floorplan bars failing on a die grown by 100 um |
 | `make cp-corner-fast`, `make cp-corner-slow`, `make cp-corner-power` | release 3.0's power, IR drop and current density at the fast and slow corners |
+| `make current-density`, `make current-density-bad` | current density of the supply nets against 70% of the DC limit at 1.25 times sign-off's currents, with drop and current pictures, and three hand-made sets on the placed grid, one passing and two failing (a Via1 array and a slanted segment on the pad ring's bus); CI runs the bad cases |
 | `make clock-tree-parasitics-bad`, `make clock-tree-unloaded-bad` | the clock-tree check failing on a net without parasitics and on an unloaded clock buffer |
 | `make spare-cells`, `make spare-cells-bad`, `make spare-table` | release 3.0's spare cells on a layout (`SPARES_ODB`, by default the final one), bad cases with an output on a working net and an open input shown failing, and the table `doc/meilen_bd_compact_spares.csv` (generated) |
 
