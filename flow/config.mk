@@ -88,6 +88,7 @@ export SPARE_CELLS ?= 1
 export ECO_SCAN_EN_HOLD = 1
 export ECO_DIODE_PULL = 1
 export ECO_CLOCK_FANOUT = 1
+export ECO_CHAIN_NET_KEEP = 1
 export SCAN_HOLD_MARGIN = 0.15
 endif
 

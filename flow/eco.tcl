@@ -31,6 +31,33 @@ set_dont_touch [get_nets -of_objects [get_pins -hierarchical */u_macro/A_DOUT*]]
 # The delay chains of the scan shift hold step and the report pins look like spare buffers to the func repair, which
 # removed one and broke scan shift hold on its pin.
 set_dont_touch [get_cells -quiet {scan_hold_* scan_clock_* report_pad_delay_* report_divider_delay_*}]
+# A net whose only loads are those delay cells (a pad's net into its scan hold chain, and the links of the chain) leaves
+# the hold repair no load to move behind a buffer, and the repair stopped with RSZ-3009 ('insert_buffer failed on
+# drvr_pin u_pad_scan_en/p2c', then on the chain's first cell) when it chose such a net in release 3.0's second build.
+# ECO_CHAIN_NET_KEEP keeps those nets, so that the repair buffers below the chain.
+if {[info exists ::env(ECO_CHAIN_NET_KEEP)] && $::env(ECO_CHAIN_NET_KEEP)} {
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads 0
+    set chained 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[regexp {^(scan_hold_|scan_clock_|report_pad_delay_|report_divider_delay_)} [[$iterm getInst] getName]]} {
+          incr chained
+        }
+      }
+    }
+    if {$loads > 0 && $chained == $loads} {
+      set_dont_touch [get_nets [$net getName]]
+      incr kept
+    }
+  }
+  puts "eco: $kept nets that feed only delay chains kept"
+}
 
 # wire estimate for the nets that the repair changes, with the Metal5 figure of route_pre.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
