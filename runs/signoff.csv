@@ -20,19 +20,19 @@ meilen_bd-compact,bench_report_cycles_per_descriptor,16
 meilen_bd-compact,bench_sample_overruns,0
 meilen_bd-compact,bench_saturated_from_ns,16777
 meilen_bd-compact,bench_saturated_to_ns,78225
-meilen_bd-compact,cell_area_um2,761908
+meilen_bd-compact,cell_area_um2,762012
 meilen_bd-compact,core_area_um2,2.03385e+06
 meilen_bd-compact,die_area_um2,4.64822e+06
 meilen_bd-compact,excepted_endpoints,1272
 meilen_bd-compact,exceptions,17
-meilen_bd-compact,hold_slack_ns,0.059935
+meilen_bd-compact,hold_slack_ns,0.066971
 meilen_bd-compact,max_delays_ns,17.272
 meilen_bd-compact,period_ns,7.272
-meilen_bd-compact,power_mw,60.636
-meilen_bd-compact,setup_slack_ns,0.26115
+meilen_bd-compact,power_mw,60.8656
+meilen_bd-compact,setup_slack_ns,0.075503
 meilen_bd-compact,synth_cells,43693
 meilen_bd-compact,timed_endpoints,53139
-meilen_bd-compact,wire_length_um,2.09282e+06
+meilen_bd-compact,wire_length_um,2.08815e+06
 meilen_bd-low_power,bench_report_cycles_per_descriptor,16
 meilen_bd-low_power,bench_sample_overruns,0
 meilen_bd-low_power,bench_saturated_from_ns,16777
