@@ -417,7 +417,10 @@ Where that test or run does not exist yet, the last column says so.
        case measured on the first routed layout, with the vertical pitch
        over the densest rows tightened if it fails.
      - ``make current-density``, ``cp-corner-fast`` and ``cp-peak`` on
-       release 3.0's final layout.
+       release 3.0's final layout. Run 23's layout, with a vertical pitch of
+       77.9 um, failed ``cp-peak`` with a VSS Metal1 rail at 101.3% of the
+       bar. The pitch was tightened to 68.73 um, and run 26's layout passes
+       at 93.5% (record Release 3.0).
    * - DR-37
      - Release 3.0, macro rows. The first core had 449 rows, so ``u_rfifo``,
        18 rows under the north edge, sat on row 399 and the other MX macros

@@ -937,11 +937,11 @@ bond wires follow the table, and no pad changes side or order.
 Power
 ~~~~~
 
-Sign-off's power of release 3.0 at the workload, typical corner, is 60.64 mW
-(run 23), 1.7 mW under release 2.0's, from a shorter trunk and tree. At the
-fast and slow corners it is 74.92 mW (1.236 times) and 48.93 mW (0.807
+Sign-off's power of release 3.0 at the workload, typical corner, is 60.87 mW
+(run 26), 1.5 mW under release 2.0's, from a shorter trunk and tree. At the
+fast and slow corners it is 75.21 mW (1.236 times) and 49.11 mW (0.807
 times). At the sustained 100 Msps (the workload's saturated interval) it is
-83.55 mW at the typical corner and 103.74 mW at the fast corner.
+83.80 mW at the typical corner and 104.05 mW at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -951,28 +951,32 @@ times). At the sustained 100 Msps (the workload's saturated interval) it is
      - IR drop
      - Current density at 1.25 times, worst item
    * - Workload, typical
-     - 60.64 mW
-     - 0.49%
-     - 71.1% of the bar (VDD pad connection)
+     - 60.87 mW
+     - 0.46%
+     - 59.1% of the bar (VDD Metal1 rail)
    * - Workload, fast
-     - 74.92 mW
-     - 0.50%
-     - 79.5%
+     - 75.21 mW
+     - 0.47%
+     - 66.0%
    * - Workload, slow
-     - 48.93 mW
-     - 0.49%
-     - 64.1%
+     - 49.11 mW
+     - 0.46%
+     - 53.4%
+   * - Sustained, typical
+     - 83.80 mW
+     - 0.60%
+     - not run (the fast case bounds it)
    * - Sustained, fast
-     - 103.74 mW
-     - 0.65%
-     - 108.6% (VDD pad connection), 101.3% (VSS Metal1 rail)
+     - 104.05 mW
+     - 0.62%
+     - 93.5% (VSS Metal1 rail)
 
-The grid holds at the workload at every corner but not at peak load at the
-fast corner, where the TopMetal1 connection of the north side's first VDD pad
-and one VSS Metal1 rail at the correlator's west edge exceed 70% of the DC
-limit at 1.25 times the power. A board that runs release 3.0 at sustained
-100 Msps at the fast corner's supply and temperature is outside the grid's
-rating until the grid is changed (runs/release_3_0.rst).
+The grid holds at every corner at the workload and at peak load at the fast
+corner. Its worst items are the Metal1 rails' ends between the core ring and
+the core's west edge, where the westmost cells of each row feed the ring. The
+first build of record (run 23) had a vertical strap pitch of 77.9 um and put
+a VSS rail at 101.3% of the bar at the fast sustained power; release 3.0 as
+released has a pitch of 68.73 um (runs/release_3_0.rst).
 
 Open items
 ----------

@@ -882,7 +882,9 @@ next one, so the current at the strap scales with the pitch: 68.73 um gives
 68.73 / 77.9 = 0.88 of it, about 89% of the bar, for four more straps. The
 same run's worst pad connection, 108.6%, was a slanted solver segment along
 the west pad ring's 18 um VDD bus through a 1 um I/O filler, which the check
-then sized at 1 um; sized across the bus it is about 6%.
+then sized at 1 um. Sized across the bus it is 6.0%, and the worst pad
+connection of that case is then 14.1% of the bar (run 24, which rebuilt run
+23's layout from one commit).
 
 Clock
 ~~~~~
