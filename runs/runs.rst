@@ -314,3 +314,31 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - 0
      - 0
      - 761,908 (3.0, spares included)
+   * - :doc:`release_3_0`, run 24 (clean checkout of ``f2c9396``, grid of run 23), all four releases
+     - release 3.0 signed off from one commit: ``SIGNOFF PASS meilen_bd-compact: 30 passed`` with run 23's record
+       compared; peak load failed as in run 23 (101.3% on a VSS Metal1 rail); the other releases were stopped in
+       detailed routing for run 25
+     - +0.261 (3.0)
+     - 0
+     - +0.060 (3.0)
+     - 0
+     - 0
+     - 761,908 (3.0, spares included)
+   * - :doc:`release_3_0`, run 25 (clean checkout of ``e612b55``, vertical pitch 68.73 um), all four releases
+     - release 3.0's ECO stopped (``RSZ-3009``, the hold repair on scan_en's pad net); the build was stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - :doc:`release_3_0`, run 26 (clean checkout of ``62ee192``), all four releases
+     - GDS of releases 1.1, 1.2, 2.0 and 3.0; SIGNOFF PASS for 1.1 (30), 1.2 (31) and 2.0 (30) with the record
+       compared; 3.0 passed every check but the record (run 23's rows), which a run of its own rewrote, and its release
+       run passed (30); 3.0's peak load passes (93.5% of the current density bar)
+     - +0.208 (1.1), +0.205 (1.2), +0.063 (2.0), +0.076 (3.0)
+     - 0
+     - +0.084 (3.0, func), +0.067 (3.0, scan_shift); 1.1 to 2.0 as run 20
+     - 0
+     - 0
+     - 762,012 (3.0, spares included)
