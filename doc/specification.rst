@@ -928,7 +928,9 @@ defined in every simulation.
      - 7 by 11 points at 170.8 by 154.6 um, each group at the legal place
        nearest its point within a quarter pitch, 42 groups outside the stack
    * - Total
-     - 546 cells, 7,011 um\ :sup:`2` The instances are named ``spare_`` so that the scan chain script, the
+     - 546 cells, 7,011 um\ :sup:`2`
+
+The instances are named ``spare_`` so that the scan chain script, the
 flow's checks and the floorplan check's count of flip-flops without scan can
 leave them out. Their supply pins are connected before they are marked
 ``dont_touch`` to keep them through repair and the ECO, because the grid's

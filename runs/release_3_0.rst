@@ -8,6 +8,12 @@ Its outline comes from the floorplan study (record Floorplan study for
 release 3.0), and the specification's section Release 3.0 derives its core,
 macro places, pads, grid, clock and spare cells.
 
+The build of record is run 26, one clean checkout of ``62ee192`` that built
+all four releases. Runs 21 to 25 led to it: two global route failures, run
+23 (the first signed-off build, from two commits, whose grid failed at peak
+load), run 24 (run 23's layout again from one commit) and run 25 (the grid
+change, whose ECO stopped).
+
 First builds
 ------------
 
@@ -101,11 +107,126 @@ release 1.1's GDS existed. Three things happened on the way.
      - 18 of 20, the failures being the sign-off run (record) and ``cp-peak``
        (current density at peak load, below)
 
+
+Run 23's grid at peak load
+--------------------------
+
+At 1.25 times the fast corner's sustained power (103.74 mW) run 23's
+``make cp-peak`` printed:
+
+::
+
+    worst pad connection: 108.6% of the bar on TopMetal1 at 289.00,2105.50 to 294.88,2045.97, 1 um wide
+    worst strap: 101.3% of the bar on Metal1 at 378.43,635.04 to 379.57,635.04, 0.44 um wide
+    CURRENT DENSITY FAILED (2)
+
+The two items had different causes.
+
+- The pad connection was not a narrow wire. The node at y 2,105.5 um lies in
+  ``IO_FILL_IO_WEST_22_0``, a 1 um ``sg13g2_Filler200`` between the west
+  side's last pad and the north-west corner cell, and the other node lies in
+  ``u_pad_iovss_west``'s VDD bus. The pad ring's VDD bus is TopMetal1 18 um
+  wide in every cell of the west side, and the solver joined the two nodes by
+  a slanted segment. The check sized a slanted segment by the smaller side of
+  the shape that holds its node, which for the filler is its 1 um length
+  along the bus. The check now takes the side across the segment's longer
+  direction (``e612b55``, document Sign-off checks, section Current
+  density): the same segment is then 6.0% of the bar, and a hand-made
+  slanted segment of 200 mA on the same bus still fails at 132.3%, 18 um
+  wide (``current-density-bad``, in CI).
+- The rail was real. The VSS Metal1 rail at y 635.04 um runs east from the
+  VSS strap at x 372.02 to 374.22 um, and beside the strap it carries the
+  current of the cells up to half-way to the next VSS strap, 77.9 um on.
+  Those are the correlator's densest rows. The vertical pitch went to
+  68.73 um (18 VSS and 17 VDD straps against 16 and 15), which cuts that
+  current to 0.88 of what it was, and the specification's section Release
+  3.0 records the change. A trial checkout took the new grid to global route
+  at 4 threads: no overflow, 12.83% usage against 12.82%.
+
+Runs 24 and 25
+--------------
+
+Run 24 was one clean checkout of ``f2c9396`` (run 23's sources and grid, and
+a lock that keeps side-by-side builds from clearing each other's patched
+copies, which had lost release 2.0's copy at the first start). Its release
+3.0 build passed sign-off with run 23's record compared, ``SIGNOFF PASS
+meilen_bd-compact: 30 passed``, so run 23's release 3.0 is reproduced from
+one commit. Its ``cp-peak`` failed as run 23's did, and the new check, run by
+hand on its fast sustained currents, put the worst pad connection at 14.1%
+and left the VSS rail at 101.3%. Releases 1.1 and 2.0 of run 24 were
+stopped in detailed routing once the grid change was ready, before release
+1.2 had begun.
+
+Run 25 was one clean checkout of ``e612b55`` with the new grid. Global
+routing of release 3.0 had no overflow, and its ECO stopped in the hold
+repair:
+
+::
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_pad_scan_en/p2c'.
+
+The ECO's hold repair found eight endpoints under its margin, the worst
+``u_regs/count_q[59]``'s scan enable at -0.075 ns with ``scan_en`` at its
+scan shift arrival, and chose scan_en's pad net, whose only load is the first cell of the scan hold step's
+delay chain, and those cells are kept from the repair. ``62ee192`` keeps
+every net whose loads are all such delay cells (118 nets: the pads' nets
+into their chains and the links of the chains), under release 3.0's
+condition. On a copy of run 25's routed database the ECO then went on and
+mended the miss with two buffers below the chain. Run 25 was stopped.
+
+Run 26
+------
+
+Run 26 is one clean checkout of ``62ee192``. ``make compact-signoff`` (6
+threads), ``make signoff`` (8 threads) and ``make low-power-signoff`` (6
+threads) started together, and ``make eco-signoff`` (6 threads) followed
+once release 1.1's checks began; each sign-off run had ``SIGNOFF_THREADS`` of
+4 (release 3.0) or 3. To keep at most three full sign-off runs in memory at
+once, release 2.0's build was paused (``SIGSTOP``) from 02:57 to 03:39 UTC, just
+before its sign-off run, and release 1.2's build from 03:15 to 03:39 and from
+03:49 to 03:53, and each was resumed with no file changed.
+Release 3.0's record was written while its own checks ran, by ``signoff run
+signoff/meilen_bd_compact.toml --record`` in a second checkout of
+``62ee192`` on run 26's build (``SIGNOFF PASS meilen_bd-compact: 29
+passed``), and the rows were committed (``0d8efd9``).
+
+The base and low_power variants did not move. Their databases after the tree
+have the checksums recorded for runs 16 and 20 (``8e33e86a`` and
+``a35b0678``), and after routing ``394a51d7`` and ``a0ee8375``, the same in
+runs 25 and 26. Release 3.0's routed database was the same in runs 25 and 26
+(``5_3_fillcell`` ``bd20f595``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sign-off
+     - Own checks
+   * - 1.1 (``make signoff``)
+     - ``SIGNOFF PASS meilen_bd: 30 passed``, record compared (19 of 19)
+     - 12 of 12
+   * - 1.2 (``make eco-signoff``)
+     - ``SIGNOFF PASS meilen_bd-skip_empty: 31 passed``, record compared (19 of
+       19)
+     - 14 of 14
+   * - 2.0 (``make low-power-signoff``)
+     - ``SIGNOFF PASS meilen_bd-low_power: 30 passed``, record compared (19 of
+       19)
+     - 24 of 24
+   * - 3.0 (``make compact-signoff``)
+     - 29 passed, failed only on ``record`` (``setup_slack_ns: 0.075503,
+       recorded as 0.26115``, run 23's row); the run of its own then wrote
+       the record
+     - 19 of 20, the failure being the sign-off run's record; ``cp-peak``
+       passes (below)
+
 Release 3.0 against release 2.0
 -------------------------------
 
-Both columns are sign-off's figures from run 23 (release 2.0's equal run
-20's), with the clock tree from ``make clock-tree`` and current density from
+Both columns are sign-off's figures, release 2.0's from run 20 (equal in run
+26) and release 3.0's from run 26, with the clock tree from ``make
+clock-tree``, the density from the floorplan check and current density from
 ``make current-density`` at 1.25 times the typical power.
 
 .. list-table::
@@ -125,61 +246,67 @@ Both columns are sign-off's figures from run 23 (release 2.0's equal run
      - 67.3%
    * - Standard-cell density outside the macros
      - 38.6%
-     - 53.4%
+     - 53.4% (sign-off's cell area over the core less the macros)
    * - Standard cells
      - 51,806 placed, 754,785 um\ :sup:`2`
-     - 52,347 placed, 761,908 um\ :sup:`2`, spares included
+     - 52,336 placed, 762,012 um\ :sup:`2`, spares included
    * - Spare cells
      - none
      - 42 groups, 546 cells, 7,011 um\ :sup:`2` (0.93%)
    * - Wire length
      - 2,082,017 um
-     - 2,092,816 um
+     - 2,088,155 um
    * - Power at the workload, typical
      - 62.36 mW
-     - 60.64 mW
+     - 60.87 mW
    * - of which clock network, sequential, logic
      - 18.99, 21.68, 5.15 mW
-     - 17.08, 21.73, 5.30 mW
+     - 17.30, 21.73, 5.30 mW
    * - of which SRAMs, pads
      - 2.08, 14.46 mW
      - 2.08, 14.45 mW
    * - Power at the fast and slow corners
      - 77.08 mW, 50.29 mW
-     - 74.92 mW, 48.93 mW
-   * - Power at sustained 100 Msps, typical
-     - 85.05 mW
-     - 83.55 mW
+     - 75.21 mW, 49.11 mW
+   * - Power at sustained 100 Msps, typical and fast
+     - 85.05 mW, 105.63 mW
+     - 83.80 mW, 104.05 mW
    * - Insertion and skew, slow
      - 3.472 ns, 0.547 ns (every net read)
-     - 3.129 ns, 0.484 ns
+     - 3.156 ns, 0.531 ns
    * - Insertion and skew, typical and fast
      - 2.151 and 0.314 ns, 1.435 and 0.186 ns
-     - 1.958 and 0.283 ns, 1.323 and 0.176 ns
+     - 1.973 and 0.311 ns, 1.332 and 0.194 ns
    * - Registers behind gates
      - 2,143 of 4,750 sinks
      - 2,142 of 4,750 sinks
    * - Clock slew (typical), port skew
      - 107 ps, 0.87 ns
-     - 76 ps, 0.93 ns
+     - 95 ps, 0.91 ns
    * - Setup, func (slow)
      - +0.063 ns
-     - +0.261 ns
+     - +0.076 ns
    * - Setup, mbist and scan_shift (slow)
      - +0.174 ns, +6.14 ns
-     - +0.261 ns, +8.06 ns
+     - +0.242 ns, +7.67 ns
    * - Hold, func and scan_shift (fast)
      - +0.045 ns, +0.016 ns
-     - +0.060 ns, +0.060 ns
+     - +0.084 ns, +0.067 ns
    * - IR drop at the workload, typical
      - 0.52%
-     - 0.49%
+     - 0.46%
    * - Worst current at 1.25 times, typical
      - 40.1% of the bar (VSS Metal1 rail)
-     - 71.1% of the bar (VDD pad connection, TopMetal1, north-west)
+     - 59.1% of the bar (VDD Metal1 rail at the core's west edge)
    * - Worst current at 1.25 times, fast and slow
      - 45.0%, 36.2%
-     - 79.5%, 64.1% (the same pad connection)
+     - 66.0%, 53.4% (the same rail)
+   * - Worst current at 1.25 times the fast sustained power
+     - 71.8% (VSS Metal1 rail)
+     - 93.5%, VSS Metal1 rail at the core's west edge (VDD 90.7%)
+   * - Mutants, coverage
+     - 28 of 30 and 18 of 20, 995 of 1,002 lines and 412 of 418 branches
+     - the same (same sources and bench)
    * - DRC, LVS, router violations
      - 0, clean, 0
      - 0, clean, 0
@@ -187,8 +314,8 @@ Both columns are sign-off's figures from run 23 (release 2.0's equal run
 Worst paths of release 3.0
 --------------------------
 
-From sign-off's reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``),
-the worst path of each group:
+From sign-off's reports of run 26 (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``), the worst path of each group:
 
 .. list-table::
    :header-rows: 1
@@ -199,102 +326,116 @@ the worst path of each group:
      - Path
    * - func, slow, setup
      - core_clk
-     - +0.261 ns
-     - ``u_mbist/element_q[0]`` to itself (BIST element counter)
+     - +0.076 ns
+     - ``u_drain/hold_valid_q`` to ``u_drain/hold_q[18]`` (drain hold
+       register load)
    * - func, slow, setup
      - smp_clk
-     - +0.312 ns
-     - ``smp_i[2]`` to ``u_smp_fifo/in_i_q[2]`` (sample input budget)
+     - +0.242 ns
+     - ``smp_i[2]`` to ``u_smp_fifo/word_q[22]`` (sample input budget)
    * - func, slow, setup
      - asynchronous
-     - +0.347 ns
-     - core reset synchronizer to ``u_cfar/out_mag[14]`` (recovery)
+     - +0.303 ns
+     - core reset synchronizer to ``u_cfar/out_mag[11]`` (recovery)
    * - func, slow, setup
      - rpt_div_clk
-     - +1.753 ns
-     - ``scan_lockup_7_9`` to ``u_rpt_tx/valid_q``
+     - +1.654 ns
+     - ``scan_lockup_7_9`` to ``u_rpt_tx/data_q[0]``
+   * - mbist, slow, setup
+     - core_clk
+     - +0.272 ns
+     - ``u_mbist/expect2_q`` to ``u_mbist/fail[3]``
    * - func, fast, hold
      - core_clk
-     - +0.060 ns
-     - ``u_est/record[0]`` to ``u_cand1`` SRAM data input
+     - +0.084 ns
+     - ``u_shist/assembly_q[24]`` to ``u_shist0`` SRAM data input
    * - func, fast, hold
      - smp_clk
-     - +0.096 ns
-     - the sample FIFO's Gray synchronizer, first to second stage
+     - +0.099 ns
+     - ``u_smp_fifo/word_q[208]`` to ``word_q[211]``
    * - scan_shift, fast, hold
      - scan_clk
-     - +0.060 ns
-     - the same SRAM data input path
+     - +0.067 ns
+     - ``u_spi/req_write`` to ``u_regs/bist_start``
    * - scan_shift, fast, hold
      - asynchronous
-     - +0.105 ns
+     - +0.093 ns
      - ``rst_n`` to the core reset synchronizer (removal)
 
-Release 2.0's worst path, BIST state into the estimator's divider, is no
-longer the worst: the estimator sits beside the history channels in the
-east column, and its registers are no longer stretched south.
+The worst setup path starts at the drain's ``hold_valid_q``, an
+``sg13g2_sdfrbpq_1`` that drives 208 fF over eight loads with a slew of
+1.07 ns, and goes through a ``nor3_2`` with 158 fF and a slew of 1.61 ns
+before three buffers fan it out to the hold registers' inputs. The ECO's
+repair, on its own wire estimate, had the worst setup path at +0.242 ns;
+sign-off's extraction gives +0.076 ns. In run 23's layout (read in run 24's
+sign-off) the same endpoint had +0.618 ns. With the new grid the placer put
+the drain's cells a few um from their run 23 places (``hold_valid_q`` 12 um
+west) and the repairs that followed took other steps; which step left the
+flip-flop driving 208 fF alone was not traced. The slack meets the bar,
+with sign-off's 0.2 ns of clock uncertainty inside it, and it is listed as
+thin in the README.
 
-Scan shift hold, at +0.060 ns, is over the ECO's margin of 0.03 ns in
-release 3.0 (record Scan shift hold at the fast corner). The scan enable
-paths were repaired by the ECO with ``scan_en`` given its scan shift arrival,
-and the SPI register paths by the scan hold step's margin of 0.15 ns.
+Scan shift hold, at +0.067 ns, is over the ECO's margin of 0.03 ns (record
+Scan shift hold at the fast corner).
 
-Grid
-----
-
-The worst current item moved from a Metal1 rail to the TopMetal1 connection
-of the north side's first core pair, where the north-west quarter of the core
-draws through the ring. It stands at 79.5% of the bar at the fast corner's
-workload power. The sustained 100 Msps figures are in the next section.
-
-Power at the corners and at peak load
--------------------------------------
+Grid and peak load
+------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Case
+   * - Case (run 26)
      - Power
      - IR drop at that power (bar 1.6%)
      - Worst current at 1.25 times (bar 100%)
    * - Workload, typical
-     - 60.64 mW
-     - 0.49%
-     - 71.1%, VDD pad connection
+     - 60.87 mW
+     - 0.46%
+     - 59.1%, VDD Metal1 rail
    * - Workload, fast
-     - 74.92 mW (1.236 times typical)
-     - 0.50%
-     - 79.5%, VDD pad connection
+     - 75.21 mW (1.236 times typical)
+     - 0.47%
+     - 66.0%, VDD Metal1 rail
    * - Workload, slow
-     - 48.93 mW (0.807 times typical)
-     - 0.49%
-     - 64.1%, VDD pad connection
+     - 49.11 mW (0.807 times typical)
+     - 0.46%
+     - 53.4%
    * - Sustained 100 Msps, typical
-     - 83.55 mW
-     - 0.64%
+     - 83.80 mW
+     - 0.60%
      - not run (the fast case bounds it)
    * - Sustained 100 Msps, fast
-     - 103.74 mW
-     - 0.65%
-     - **108.6%**, VDD pad connection; **101.3%**, VSS Metal1 rail
+     - 104.05 mW
+     - 0.62%
+     - 93.5%, VSS Metal1 rail at the core's west edge (VDD 90.7%)
 
-Release 3.0 fails its grid at peak load. At 1.25 times the fast corner's
-sustained power the current density check printed:
+At 1.25 times the fast corner's sustained power ``make cp-peak`` printed:
 
 ::
 
-    worst pad connection: 108.6% of the bar on TopMetal1 at 289.00,2105.50 to 294.88,2045.97, 1 um wide
-    worst strap: 101.3% of the bar on Metal1 at 378.43,635.04 to 379.57,635.04, 0.44 um wide
-    CURRENT DENSITY FAILED (2)
+    worst strap: 90.7% of the bar on Metal1 at 346.18,1092.42 to 360.33,1092.42, 0.44 um wide
+    VDD drop at 1.25 times the current: 10.22 mV (0.77%)
+    worst strap: 93.5% of the bar on Metal1 at 352.67,612.36 to 360.32,612.36, 0.44 um wide
+    VSS drop at 1.25 times the current: 9.16 mV (0.69%)
+    CURRENT DENSITY PASSED
 
-IR drop stays far inside its bar (0.82% and 0.73% at 1.25 times). The
-first item is the 1 um TopMetal1 connection from the north side's first VDD
-pad into the core ring, through which the north-west quarter draws, and the
-second is a VSS Metal1 rail at the correlator's west edge, where the cells
-are densest. Release 2.0 held the same case at 71.8% of the bar. The smaller
-core puts about 1.4 times the current on each rail and pad connection, as the
-design review's DR-36 foresaw, and run 23 confirms it. The fixes, a wider
-connection from that pad into the ring and a tighter vertical strap pitch over
-the correlator (the pads themselves stay as they are), change the grid and
-need a new build from the floorplan, which this round did not have time for. The miss
-stands in ``signoff/pending`` under the project's own key and in the README.
+The worst items are now the two Metal1 rails' ends between the core ring and
+the core's west edge, which carry the current of the westmost cells of their
+rows into the ring, and the VSS rail beside the strap at x 372 um, 101.3% in
+run 23, is no longer among them (``runs/compact/meilen_bd_peak_fast_current_VSS.png``,
+``make cp-peak``'s map of the VSS net). The drop at 1.25 times is 0.77% on VDD and 0.69% on VSS, against the bar of 2%.
+
+Release run
+-----------
+
+``signoff run signoff/meilen_bd_compact.toml -j 4 --release`` on run 26's
+build, in a third checkout (``0d8efd9``, with the record rows), from 03:39 to
+04:07 UTC, ended:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS meilen_bd-compact: 30 passed; not applicable: lock, frozen, levels, faults
+
+Release 3.0 is therefore commit ``62ee192`` with the layout of run 26, and its
+record is commit ``0d8efd9``.

@@ -18,44 +18,54 @@ document) as an ECO on release 1.1's final layout, release 2.0 is release
 clock tree, and release 3.0 is release 2.0 on a die 15% smaller, 1,916 x
 2,426 um, for a cheaper part with the same pinout, with 546 spare cells.
 All four are **signed off by the sign-off command**. For release 3.0,
-`signoff run signoff/meilen_bd_compact.toml --release` on run 23's build gave
-RELEASE_LINE at 4,648,216 um2 of die against the goal of 4,650,000 um2 and
-60.64 mW against 80.0 mW (runs/release_3_0.rst).
+`signoff run signoff/meilen_bd_compact.toml --release` on run 26's build gave
+`SIGNOFF PASS meilen_bd-compact: 30 passed` (record 19 of 19) at 4,648,216
+um2 of die against the goal of 4,650,000 um2 and 60.87 mW against 80.0 mW
+(runs/release_3_0.rst).
 
 <img src="runs/compact/meilen_bd_units.png" alt="release 3.0 routed layout by unit" height="400">
 
-Run 23 built all four releases from one clean checkout of commit `bed61d3`,
-with `FLOW_THREADS`/`SIGNOFF_THREADS` of 8 for release 1.1 and 6 for the
-others, and the records of releases 1.1, 1.2 and 2.0 compared, not rewritten.
-Three things departed from one `make` each (runs/release_3_0.rst):
+Run 26 built all four releases from one clean checkout of commit `62ee192`,
+with `FLOW_THREADS` of 8 for release 1.1 and 6 for the others, and the records
+of releases 1.1, 1.2 and 2.0 compared, not rewritten (runs/release_3_0.rst):
 
-- The four sign-off runs together ran the machine out of memory. The kernel
-  killed part of release 1.1's sign-off run and release 1.2's was stopped by
-  hand. Both were run again in the same checkout with no file changed:
-  `SIGNOFF PASS meilen_bd: 30 passed` for release 1.1 and `SIGNOFF PASS
-  meilen_bd-skip_empty: 31 passed` (`checks: 14 passed, 0 failed`) for release
-  1.2, every figure equal to run 20's.
-- Release 3.0's first sign-off failed one check (a clock buffer with nine
-  loads against the limit of eight). The checkout was fast-forwarded to
-  `6c6ce6e`, which adds an ECO step under release 3.0's condition only, and
-  `make compact-signoff` went on from the routed database, so release 3.0's
-  ECO, GDS and checks come from `6c6ce6e` and its earlier stages from
-  `bed61d3`.
-- Release 2.0 passed as one `make low-power-signoff`: `SIGNOFF PASS
-  meilen_bd-low_power: 30 passed` and `checks: 24 passed, 0 failed`, every
-  figure equal to run 20's. The `base` and `low_power` databases after the
-  tree and after routing have run 20's checksums.
+- Release 1.1, `make signoff`: `SIGNOFF PASS meilen_bd: 30 passed`, record
+  19 of 19 compared, own checks 12 of 12.
+- Release 1.2, `make eco-signoff`: `SIGNOFF PASS meilen_bd-skip_empty: 31
+  passed`, record 19 of 19 compared, own checks 14 of 14.
+- Release 2.0, `make low-power-signoff`: `SIGNOFF PASS meilen_bd-low_power:
+  30 passed`, record 19 of 19 compared, own checks 24 of 24.
+- Release 3.0, `make compact-signoff`: 29 passed, failed only on `record`
+  (run 23's rows), own checks 19 of 20, the twentieth being that run; the
+  record was then written by a run of its own and the release run passed
+  against it.
+
+To keep at most three full sign-off runs in memory (four at once had run the
+machine out of memory in run 23), the builds of releases 2.0 and 1.2 were
+paused with `SIGSTOP` for a while and resumed, with no file changed. Release
+3.0's record was written by a sign-off run of its own (`--record`) on run
+26's build, in a second checkout of the same commit, and committed as
+`0d8efd9`. The `base` and `low_power` databases after the tree have the
+checksums of runs 16 and 20, and release 3.0's routed database was the same
+in runs 25 and 26. Later commits add release 3.0's record rows and change
+CI's target list, documents and pictures only.
+
+Release 3.0's first signed-off build, run 23, came from two commits and its
+grid failed at peak load. Run 24 rebuilt that layout from one commit
+(`SIGNOFF PASS meilen_bd-compact: 30 passed` against run 23's record), run 25
+took the new grid and stopped in the ECO, and run 26 is the build of record.
 
 Earlier builds: release 1.1 was signed off on run 14 (commit `f00f64d`,
-runs/closing_runs.rst) and rebuilt with the same figures by runs 15, 16, 20
-and 23. Release 1.2 was first built in run 15 (`bd88cc3`,
+runs/closing_runs.rst) and rebuilt with the same figures by runs 15, 16, 20,
+23 and 26. Release 1.2 was first built in run 15 (`bd88cc3`,
 runs/eco_skip_empty.rst). Release 2.0 was first signed off on run 20's build
 (`8dcbb6d`, runs/release_2_0.rst), which came from two commits in one
-checkout.
+checkout, and was rebuilt from one commit with the same figures in runs 23
+and 26.
 
 The figures below come from run 14 for release 1.1, from run 15 for release
-1.2, from run 20 for release 2.0 (run 23 gave the same) and from run 23 for
-release 3.0, unless a row says otherwise.
+1.2, from run 20 for release 2.0 (runs 23 and 26 gave the same) and from run 26
+(commit `62ee192`) for release 3.0, unless a row says otherwise.
 
 RTL freeze was declared at `b8c908b`. One RTL change followed, with a report
 as its reason: `1d40f39` registers the estimator's window read data, since
@@ -65,25 +75,25 @@ The RTL is now locked, and release 1.2's RTL change lives only in
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (run 14, run 15 the same) | Release 1.2 (run 15) | Release 2.0 (run 20, commit `8dcbb6d`) | Release 3.0 (run 23, commits `bed61d3` and `6c6ce6e`) |
+| Target | Specification | Release 1.1 (run 14, run 15 the same) | Release 1.2 (run 15) | Release 2.0 (run 20, commit `8dcbb6d`) | Release 3.0 (run 26, commit `62ee192`) |
 |---|---|---|---|---|---|
-| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.208 ns (func, mbist, slow), +4.51 ns (scan_shift) | +0.205 ns (func, mbist, slow), +4.45 ns (scan_shift) | +0.063 ns (func, slow), +0.174 ns (mbist, slow), +6.14 ns (scan_shift) | +0.261 ns (func, mbist, slow), +8.06 ns (scan_shift) |
-| Setup and hold, every mode and corner | met | worst hold +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.045 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.060 ns (func, fast), +0.060 ns (scan_shift, fast) |
+| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.208 ns (func, mbist, slow), +4.51 ns (scan_shift) | +0.205 ns (func, mbist, slow), +4.45 ns (scan_shift) | +0.063 ns (func, slow), +0.174 ns (mbist, slow), +6.14 ns (scan_shift) | +0.076 ns (func, slow), +0.242 ns (mbist, slow), +7.67 ns (scan_shift) |
+| Setup and hold, every mode and corner | met | worst hold +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.045 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.084 ns (func, fast), +0.067 ns (scan_shift, fast) |
 | Throughput | one sample per core cycle, no FIFO overrun | `sample_overruns` 0 (bench run `workload`) | 0 | 0 | 0 |
 | Report rate | one descriptor per 16 core cycles | 16.00 (bench run `workload`) | 16.00 | 16.00 | 16.00 |
 | FIFO output to threshold decision | at most 11 core cycles | 7 (`make latency`) | 7, on the patched RTL | 7, on the gated RTL | 7, on the gated RTL |
-| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,133 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | 54,147 placed: 13 added by the ECO (12 logic cells and a buffer), one antenna diode and 10 fill cells | 43,693 cells after synthesis, 51,806 placed, with 45 clock gate copies | 43,693 cells after synthesis, 52,347 placed, with 546 spare cells |
+| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,133 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | 54,147 placed: 13 added by the ECO (12 logic cells and a buffer), one antenna diode and 10 fill cells | 43,693 cells after synthesis, 51,806 placed, with 45 clock gate copies | 43,693 cells after synthesis, 52,336 placed, with 546 spare cells |
 | Utilization, outline | 53%, die at most 5,478,000 um2 | 54.73% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | 54.74%, outline unchanged | 53.18%, outline unchanged | release 3.0: die at most 4,650,000 um2; 4,648,216 um2 (1,916 x 2,426 um), core 1,195.68 x 1,701.00 um, 67.3% utilization |
 | ECO part | at most 100 cells added, none moved or removed | | 13 added, 0 moved, 0 removed, 0 resized, 42 nets rerouted | |  |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.287 ns and 0.457 ns at the slow corner (0.213 ns and 0.143 ns of margin) (`make clock-tree`) | the same, with 4,745 sinks for 4,744 | 3.472 ns and 0.547 ns at the slow corner over 4,750 sinks, 2,143 of them behind gates (`make clock-tree` with the counters' gate nets read; run 20's check missed them and read 3.398 ns and 0.473 ns) | 3.129 ns and 0.484 ns at the slow corner over 4,750 sinks, 2,142 behind gates, every net with parasitics (`make clock-tree`) |
-| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.94 ns | met | met, port skew 0.87 ns | met, port skew 0.93 ns |
-| Clock slew | 150 ps at typical | 55 ps | met | 107 ps | 76 ps |
-| Static IR drop | 1.6% at the workload's power | 0.74% (8.9 mV) at 87.8 mW typical; 0.76% at the fast corner's 108.9 mW, 0.74% at the slow corner's 70.4 mW (runs/power_corners.rst) | 0.74% (8.9 mV) at 87.8 mW | 0.52% (6.2 mV) at 62.36 mW typical; 0.53% at the fast corner's 77.08 mW, 0.52% at the slow corner's 50.29 mW | 0.49% (5.9 mV) at 60.64 mW typical; at the fast corner's 74.92 mW and the slow corner's 48.93 mW in runs/release_3_0.rst |
-| Current density | under 70% of the DC limit at 1.25 times | worst 81.4% of that bar (VSS Metal1 rail); 91.4% and 73.1% at 1.25 times the fast and slow corners' own power (`make current-density`) | 81.4% | worst 40.1% of the bar (VSS Metal1 rail); 45.0% and 36.2% at 1.25 times the fast and slow corners' own power | worst 71.1% of the bar (VDD pad connection, TopMetal1); 79.5% and 64.1% at 1.25 times the fast and slow corners' own power |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.287 ns and 0.457 ns at the slow corner (0.213 ns and 0.143 ns of margin) (`make clock-tree`) | the same, with 4,745 sinks for 4,744 | 3.472 ns and 0.547 ns at the slow corner over 4,750 sinks, 2,143 of them behind gates (`make clock-tree` with the counters' gate nets read; run 20's check missed them and read 3.398 ns and 0.473 ns) | 3.156 ns and 0.531 ns at the slow corner over 4,750 sinks, 2,142 behind gates, every net with parasitics (`make clock-tree`) |
+| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.94 ns | met | met, port skew 0.87 ns | met, port skew 0.91 ns |
+| Clock slew | 150 ps at typical | 55 ps | met | 107 ps | 95 ps |
+| Static IR drop | 1.6% at the workload's power | 0.74% (8.9 mV) at 87.8 mW typical; 0.76% at the fast corner's 108.9 mW, 0.74% at the slow corner's 70.4 mW (runs/power_corners.rst) | 0.74% (8.9 mV) at 87.8 mW | 0.52% (6.2 mV) at 62.36 mW typical; 0.53% at the fast corner's 77.08 mW, 0.52% at the slow corner's 50.29 mW | 0.46% (5.5 mV) at 60.87 mW typical; 0.47% at the fast corner's 75.21 mW, 0.46% at the slow corner's 49.11 mW; 0.62% at the fast corner's sustained 104.05 mW |
+| Current density | under 70% of the DC limit at 1.25 times | worst 81.4% of that bar (VSS Metal1 rail); 91.4% and 73.1% at 1.25 times the fast and slow corners' own power (`make current-density`) | 81.4% | worst 40.1% of the bar (VSS Metal1 rail); 45.0% and 36.2% at 1.25 times the fast and slow corners' own power | worst 59.1% of the bar (VDD Metal1 rail); 66.0% and 53.4% at 1.25 times the fast and slow corners' own power; 93.5% at 1.25 times the fast corner's sustained power (`make cp-peak`) |
 | DRC, LVS | clean | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 (default draw, run 15); 29 of 30, 17 of 20 (`--seed 2`), 27 of 30, 17 of 20 (`--seed 1`), 30 of 30, 18 of 20 (`--seed 3`) on `ba9a6af` with run `bist_faults` | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) |
 | Coverage | 90% lines and branches | 99.3% lines, 98.8% branches | 99.3% lines (992 of 999), 98.8% branches (414 of 419) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) |
-| Power at the workload, typical corner | release 2.0 at most 80.0 mW | 87.8 mW | 87.81 mW | 62.36 mW (`power_mw`), 1.236 times at the fast corner, 0.806 times at the slow corner | 60.64 mW (`power_mw`, goal 80.0 mW) |
+| Power at the workload, typical corner | release 2.0 at most 80.0 mW | 87.8 mW | 87.81 mW | 62.36 mW (`power_mw`), 1.236 times at the fast corner, 0.806 times at the slow corner | 60.87 mW (`power_mw`, goal 80.0 mW), 1.236 times at the fast corner, 0.807 times at the slow corner; 83.80 mW at sustained 100 Msps |
 
 The fast corner's power is 1.240 times the typical figure, under the factor of
 1.25 that the IR drop and current density bars allow for, and the slow
@@ -108,7 +118,7 @@ latency, BIST fault detection, the macro models against the kit's, four-state
 reset, each also shown failing on a bad input), the flow through placement
 with its constraint and supply checks, the early sign-off on the placed
 database, the floorplan check, the bad cases of the pin list comparison and
-of the ECO copy, sign-off's `lock`, `design` and `bench` of the release 1.2
+of the ECO copy and of the current density check, sign-off's `lock`, `design` and `bench` of the release 1.2
 configuration on the patched copy, the same for release 2.0 with the bad cases
 of its patch, the low_power variant through placement with its constraint,
 supply and floorplan checks and the early sign-off on its placed database,
@@ -211,7 +221,8 @@ figures are committed, as `SIGNOFF_RECORD=--record` does for the figures.
 Closed in this round:
 
 - Release 3.0, release 2.0 on a die of 4,648,216 um2 against the goal of
-  4,650,000 um2, at 60.64 mW, signed off by the sign-off command
+  4,650,000 um2, at 60.87 mW, signed off by the sign-off command and built
+  with the other three releases from one commit in run 26
   (runs/release_3_0.rst). Three outlines were taken to global route
   (runs/floorplan_study_3_0.rst) and the wide one, 1,916 x 2,426 um, was
   chosen. The specification's section Release 3.0 derives the outline, pad
@@ -220,9 +231,17 @@ Closed in this round:
   `doc/meilen_bd_compact_pins.csv` equals release 1.1's but for the bond
   coordinates. The 546 spare cells are listed in
   `doc/meilen_bd_compact_spares.csv` and checked by `make spare-cells`.
+- Release 3.0's grid at peak load. Run 23's layout failed `make cp-peak`
+  with a VSS Metal1 rail at 101.3% of the bar at 1.25 times the fast
+  corner's sustained power; the vertical strap pitch went from 77.9 to
+  68.73 um, and run 26's layout passes at 93.5% (IR drop 0.77% at 1.25
+  times). The same run's 108.6% on a pad connection came from the check,
+  which sized a slanted segment along the pad ring's 18 um bus by a 1 um
+  filler's length; it now sizes it across the bus (6.0%), and a new bad case
+  shows the slanted sizing failing. `current-density-bad` runs in CI.
 - Power at sustained 100 Msps for release 2.0 (85.05 mW typical, 105.63 mW
   fast, grid within its bars, runs/peak_load_release_2_0.rst) and release 3.0
-  (83.55 mW and 103.74 mW, see Open).
+  (83.80 mW and 104.05 mW, grid within its bars).
 - The clock-tree check reads parasitics for every net (the counters' gate
   copies had been lost through a module path), fails on a net without them
   and on an unloaded clock cell, and lists the one known unloaded buffer of
@@ -232,9 +251,12 @@ Closed in this round:
 - Release 2.0's worst setup path is explained (runs/setup_path_release_2_0.rst):
   its data path grew by 1.17 ns and the clocks cost 0.046 ns.
 - Why the ECO stops short of its hold margin in scan shift
-  (runs/scan_shift_hold.rst). Release 3.0 reaches it: +0.060 ns.
-- Releases 1.1, 1.2 and 2.0 rebuilt in run 23 with every figure equal to run
-  20's and release 2.0 from one commit.
+  (runs/scan_shift_hold.rst). Release 3.0 reaches it: +0.067 ns.
+- Releases 1.1, 1.2 and 2.0 rebuilt in runs 23 and 26 with every figure
+  equal to run 20's, and release 2.0 and release 3.0 each from one commit.
+  Their current density, rerun in run 26 with slanted segments sized across
+  the bus, is unchanged: 81.4% of the bar for releases 1.1 and 1.2, 40.1% for
+  release 2.0, each on a Metal1 rail.
 
 Earlier rounds (runs/closing_runs.rst, runs/closure_by_class.rst) closed
 setup and hold at every corner, the gate-level scan shift test, the report
@@ -243,16 +265,11 @@ hand-off views and the committed pin list.
 
 Open:
 
-- Release 3.0's grid fails at peak load at the fast corner. At 1.25 times
-  the sustained 103.74 mW the current density check finds a VDD pad
-  connection at 108.6% and a VSS Metal1 rail at 101.3% of the bar (run 23,
-  `make cp-peak`). At the workload every corner passes (worst 79.5%). The fix
-  changes the grid and needs a new build. The miss stands in
-  `signoff/pending` under the project's own key.
-- Release 3.0's ECO, GDS and checks come from `6c6ce6e`, and its earlier
-  stages from `bed61d3`, in run 23's one checkout (two commits). In run 23
-  releases 1.1 and 1.2 had their sign-off runs repeated after an
-  out-of-memory stop.
+- Release 3.0's setup slack is +0.076 ns at the slow corner, on the drain's
+  `hold_valid_q` (an `sdfrbpq_1` driving 208 fF) into `hold_q[18]`; the ECO's
+  estimate was +0.242 ns and run 23's layout had +0.618 ns there. It meets
+  the bar with sign-off's 0.2 ns of clock uncertainty inside it. Its skew at
+  the slow corner is 0.531 ns against 0.6 ns.
 - The mutants listed in the verification document as unobservable at the
   pins are argued, not proved. With the project's macro models, sign-off no
   longer sets aside two idle-pin mutants (default draw `mbist wen_q` never
@@ -264,8 +281,6 @@ Open:
 - One clock-tree buffer (`clkbuf_1_0__f_clock_tap_channel_0_1_out`) drives
   no load in releases 1.1, 1.2 and 2.0, listed by their targets as a known
   exception.
-- The worst current item of release 3.0 is a pad connection at 71.1% of the
-  bar at the typical workload, against release 2.0's 40.1%.
 - No ATPG and no capture pattern exist; only scan shift is tested.
 - In release 1.2's `[frozen]` table the one `except` is the new register,
   which is a new sink of the clock tree. The fill removed under the new cells
@@ -286,10 +301,14 @@ Releases:
   signoff/meilen_bd_low_power.toml --release` on that build gave `SIGNOFF
   PASS meilen_bd-low_power: 30 passed` (record 19 of 19), after a run of its
   own wrote the record (runs/release_2_0.rst).
-- Release 3.0 is commits `bed61d3` and `6c6ce6e` with the layout of run 23:
+- Release 3.0 is commit `62ee192` with the layout of run 26:
   `signoff run signoff/meilen_bd_compact.toml --release` on that build gave
-  RELEASE_LINE, after a run of its own wrote the record
-  (runs/release_3_0.rst). Its grid misses its bar at peak load (Open).
+  `SIGNOFF PASS meilen_bd-compact: 30 passed` (record 19 of 19), after a
+  run of its own wrote the record (`0d8efd9`, runs/release_3_0.rst).
   The open items above go with the releases they name.
 
-CI_LINE
+CI: a clean clone of `6239cb7` ran `.ci/run` with an empty HOME at 4 threads
+and passed, `checks: 25 passed, 0 failed`, in 1,645 s (27 min), while run 26's
+releases 1.2 and 2.0 were still running beside it; a clean clone of `0d8efd9`
+had passed the same 25 in 1,861 s with all four of run 26's builds running.
+The commits after `6239cb7` change documents, records and pictures only.
