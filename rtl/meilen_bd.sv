@@ -93,7 +93,7 @@ module meilen_bd (
   sg13g2_IOPadIn u_pad_spi_sck (.pad(spi_sck), .p2c(spi_sck_core));
   sg13g2_IOPadIn u_pad_spi_cs_n (.pad(spi_cs_n), .p2c(spi_cs_n_core));
   sg13g2_IOPadIn u_pad_spi_mosi (.pad(spi_mosi), .p2c(spi_mosi_core));
-  // miso is launched on the falling sck edge and has about 5 ns into 5 pF, so it gets the strong pad
+  // miso changes after the rising sck edge and must be valid into 5 pF within 30 ns
   sg13g2_IOPadOut30mA u_pad_spi_miso (.pad(spi_miso), .c2p(spi_miso_core));
   sg13g2_IOPadOut16mA u_pad_irq (.pad(irq), .c2p(irq_core));
 
