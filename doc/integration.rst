@@ -273,7 +273,7 @@ and has no hold check, so its release needs no relation to any clock edge.
      - within 4 core clock cycles
    * - Samples lost after ``rst_n`` rises
      - at most those at the first three rising ``smp_clk`` edges
-   * - First SPI frame after ``rst_n`` rises
+   * - First rising ``spi_sck`` edge of a frame after ``rst_n`` rises
      - at least 100 ns later
    * - SPI frame whose first rising ``spi_sck`` edge precedes the release
      - ignored
@@ -281,7 +281,8 @@ and has no hold check, so its release needs no relation to any clock edge.
 Power-up therefore follows this order. The supplies come up with ``rst_n``,
 ``test_mode`` and ``scan_en`` low, ``clk`` is started, ``rst_n`` is held low
 for at least 50 ns with ``clk`` running, and then released. ``smp_clk`` must run
-before samples are sent. An SPI frame can start 100 ns after the release.
+before samples are sent. The first rising ``spi_sck`` edge of a frame may come
+100 ns after the release.
 
 In test mode the synchronizers are bypassed and ``rst_n`` drives the
 flip-flops' asynchronous resets directly, so it must be held high while the
@@ -680,7 +681,8 @@ The chip is in functional mode with ``clk`` at 137.5 MHz, ``smp_clk`` at
    ``spi_miso`` and ``irq`` must be low.
 2. Release ``rst_n``. ``rpt_clk`` must toggle at 68.75 MHz within four core
    clock cycles, and ``rpt_valid`` stays low while no sample is sent.
-3. From 100 ns after the release, send the frames 0x000000, 0x020000,
+3. With the first rising ``spi_sck`` edge 100 ns or more after the release,
+   send the frames 0x000000, 0x020000,
    0x030000, 0x040000, 0x050000 and 0x060000.
 
 .. list-table::
@@ -735,7 +737,7 @@ With the chip reset in functional mode and ``smp_valid`` low:
 A good die returns 0x060002, 0x070000 and 0x080004 in the last three frames,
 and ``rpt_valid`` stays low from the start to the end of BIST. A failing die
 has bit 2 set in ``STATUS`` and shows the failing macros in ``BIST_FAIL``.
-Writing 0x880004 clears ``bist_done`` and takes ``irq`` low.
+Writing 0x880004 clears ``IRQ_STATUS.bist_done`` and takes ``irq`` low.
 
 Release 2.0
 -----------

@@ -24,7 +24,9 @@ clock named in the table.
    * - ``clk``
      - in
      -
-     - Core clock, 137.5 MHz. Scan clock (25 MHz) in scan shift
+     - Core clock, 137.5 MHz. ``clk`` may be slower than 137.5 MHz, with the
+       minimum ``spi_cs_n`` high time scaled up by 137.5 MHz over its
+       frequency. Scan clock (25 MHz) in scan shift
    * - ``rst_n``
      - in
      - async
@@ -168,8 +170,8 @@ SPI port
 --------
 
 The port is an SPI slave in mode 0 (clock idle low, data sampled on the rising
-edge), most significant bit first. A frame is exactly 24 bits while
-``spi_cs_n`` is low:
+edge), framed by ``spi_cs_n`` low. A frame has 24 bits, most significant
+first; bits after the 24th are ignored:
 
 .. list-table::
    :header-rows: 1
@@ -189,10 +191,10 @@ edge), most significant bit first. A frame is exactly 24 bits while
 
 Reads are pipelined. A read frame names a register, and its value is returned
 in the next frame, whatever that frame is. The value returned is the
-register's value at some core clock edge between the last rising ``spi_sck``
+register's value at some core clock edge between the 24th rising ``spi_sck``
 edge of the read frame and the end of the minimum ``spi_cs_n`` high time that
-follows it. A frame of fewer than 24 bits is ignored, bits after the 24th are
-ignored, and a frame that began before the end of reset is ignored. A write takes effect in the core within 6
+follows the frame. A frame of fewer than 24 bits is ignored, and so is a
+frame whose first rising ``spi_sck`` edge comes before ``rst_n`` rises. A write takes effect in the core within 6
 core clock cycles after the 24th rising edge of ``spi_sck``.
 
 The first frame after reset returns 0 in bits 22:0, and a frame that is
@@ -241,7 +243,7 @@ address not listed reads 0 and ignores writes.
      - 0x002B
      - bits 7:0 threshold ``alpha`` in 1/256 of the correlation bound. The
        reset value gives a crossing probability on noise of about
-       exp(-8), 3 x 10\ :sup:`-4`, at SPAN = 48
+       1.8 x 10\ :sup:`-4` at SPAN = 48
    * - 0x03
      - ``GAP``
      - RW
@@ -262,7 +264,8 @@ address not listed reads 0 and ignores writes.
      - ``STATUS``
      - RO
      - 0x0000
-     - bit 0 ``bist_busy``, bit 1 ``bist_done``, bit 2 ``bist_fail``
+     - bit 0 ``bist_busy``, bit 1 ``bist_done`` (set when BIST ends,
+       cleared when the next BIST starts), bit 2 ``bist_fail``
    * - 0x07
      - ``BIST_FAIL``
      - RO
@@ -349,7 +352,9 @@ Concurrent events
   write takes effect in the core. The drain samples the bit in the core cycle
   of the close, so a write whose request is taken in that same cycle applies
   from the slot after it.
-- ``bist_start`` while BIST runs is ignored.
+- ``bist_start`` while BIST runs is ignored. A ``bist_start`` whose 24th
+  rising ``spi_sck`` edge comes within six core cycles before BIST ends may
+  start a new run or be ignored.
 - Two peaks whose records meet at one bank in one cycle cannot occur, since
   the estimator writes at most one record per 16 core cycles.
 
@@ -363,9 +368,10 @@ in reset, no sample is accepted. Samples presented at the first three rising
 edges of ``smp_clk`` after ``rst_n`` rises may be lost, and samples from the
 fourth edge on are accepted. The report bus is idle (``rpt_valid`` low, the divider held and ``rpt_clk``
 low) while ``rst_n`` is low, and ``rpt_clk`` starts within four core clock
-cycles after its release. An SPI frame may start 100 ns after ``rst_n``
-rises. A frame whose first rising ``spi_sck`` edge comes before ``rst_n``
-rises is ignored, whatever its length.
+cycles after its release. The first rising ``spi_sck`` edge of a frame may
+come 100 ns after ``rst_n`` rises. A frame whose first rising ``spi_sck`` edge
+comes before ``rst_n`` rises is ignored, whatever its length. ``smp_clk`` may
+stop while no samples are sent, also through a reset.
 
 The SPI domain has no clock of its own outside frames, so it has no reset
 synchronizer. ``spi_cs_n`` high clears only the SPI bit counter and shift
@@ -387,9 +393,11 @@ low and samples are discarded. When it ends, ``bist_done`` is set, the macros
 that failed are flagged in ``BIST_FAIL``, and detection restarts as after a
 reset: the sample FIFO, the histories, the candidate lists and the report FIFO
 are empty, the sample index and the slot number start again from 0, and
-registers and counters keep their values. BIST takes about 18,000 core cycles
-(10 accesses for each of 256 words of seven macros) and always fewer than
-20,000.
+registers and counters keep their values. Index 0 after BIST may be a sample
+taken up to one ``smp_clk`` period and four core cycles before the core edge
+that sets ``STATUS.bist_done``, and every later sample is counted. BIST takes
+about 18,000 core cycles (10 accesses for each of 256 words of seven macros)
+and always fewer than 20,000.
 
 Test modes
 ----------

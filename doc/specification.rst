@@ -63,10 +63,10 @@ by 2 SPAN E[n]. Sample n crosses the threshold when
 
     128 M[n] > alpha SPAN E[n]
 
-which is M > (alpha / 256) times the bound. For noise alone, M / (2 SPAN E) is
-close to exponential with mean 1 / SPAN, so a sample crosses with probability
-about exp(-alpha SPAN / 256). The reset value of alpha, 43, gives exp(-8) at
-SPAN = 48. Samples with n
+which is M > (alpha / 256) times the bound. For noise alone, M / (2 SPAN E)
+follows a Beta(1, SPAN - 1) distribution, so a sample crosses with probability
+(1 - alpha / 256)\ :sup:`SPAN - 1`. The reset value of alpha, 43, gives
+1.8 x 10\ :sup:`-4` at SPAN = 48. Samples with n
 below 2 (SPAN - 1) never cross, because their window reaches before the
 restart. The delay line is cleared at reset and at the end of BIST, so a
 sample before the restart counts as 0 in every sum (this matters only for

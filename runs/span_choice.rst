@@ -53,5 +53,8 @@ PARTIAL with lock, sdc, constrained and exceptions passing)::
    core 1227.84 x 2086.56 um, aspect 1.699, cells 48383 (695440 um2), macros 7 (607602 um2), utilization 50.9%
    FLOORPLAN CHECK PASSED
 
-The reset value of ALPHA moved from 32 to 43 with it, so that the crossing
-probability on noise stays at exp(-alpha SPAN / 256) = exp(-8).
+The reset value of ALPHA moved from 32 to 43 with it, which keeps alpha SPAN
+near 2,048. The crossing probability on noise, (1 - alpha / 256) to the power
+SPAN - 1 (specification, section Correlation, energy and threshold), is
+2.2 x 10\ :sup:`-4` at 32 and SPAN = 64 and 1.8 x 10\ :sup:`-4` at 43 and
+SPAN = 48.

@@ -99,4 +99,4 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func", "mbist"]
-reason = "the SPI port has no synchronizer because its clock runs only inside frames; rst_n clears its armed flag and holding registers directly, and the release is timed as recovery against spi_clk"
+reason = "the SPI port has no synchronizer because its clock runs only inside frames; rst_n clears its armed flag and holding registers directly; the constraints bound rst_n by a maximum delay from the pin with no hold check and no relation to spi_sck, and the release is safe because the first rising spi_sck edge of a frame comes at least 100 ns after rst_n rises (Interface, section Resets)"
