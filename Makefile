@@ -56,7 +56,7 @@ FINAL_VARIANT = eco
 FINAL_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(FINAL_VARIANT)
 SIGNOFF_OUT ?= build/signoff/full
 FINAL_CHECKS = pin-list signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
-	check-floorplan views checkout-unchanged
+	check-floorplan views peak checkout-unchanged
 # Releases 1.1 and 1.2 keep the leaf buffer that the balance step left without a load when it joined u_rfifo's BIST
 # clock pin to its functional one, so their targets let that one cell pass the clock-tree check.
 UNLOADED_KNOWN = clkbuf_1_0__f_clock_tap_channel_0_1_out

@@ -56,6 +56,15 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DESIGN_DIR)/regions.tcl
 export TAPCELL_TCL = $(FLOW_DESIGN_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DESIGN_DIR)/pdn.tcl
 
+# release 1.1 grid
+# At sustained 100 Msps the Metal1 rails beside the vertical straps carry the most current. The straps stand 54.57 um
+# apart on each net (23 VSS and 22 VDD), against 75.6 um, and end 13.6 um from both core edges. Release 2.0 keeps
+# the pitch of its layout.
+ifeq ($(filter low_power%,$(FLOW_VARIANT)),)
+export PDN_PITCH_VERTICAL = 54.57
+export PDN_PITCH_HORIZONTAL = 75.6
+endif
+
 # release 3.0 outline
 # The compact variants take one of the floorplan study's outlines (COMPACT_OUTLINE, c for release 3.0), with the west
 # pads spread over the whole side and a correlator region shaped to the field below the macro stack. Core edges sit on

@@ -16,8 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-# A core of another size gets pitches that end its straps 13.6 um from both edges (PDN_PITCH_VERTICAL and
-# PDN_PITCH_HORIZONTAL).
+# Release 2.0 keeps 75.6 um both ways. Releases 1.1 and 3.0 set vertical pitches that end their straps 13.6 um from both
+# core edges (PDN_PITCH_VERTICAL and PDN_PITCH_HORIZONTAL, flow/config.mk).
 set vertical_pitch 75.6
 set horizontal_pitch 75.6
 if {[info exists ::env(PDN_PITCH_VERTICAL)]} {

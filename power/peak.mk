@@ -1,5 +1,6 @@
 # power at sustained 100 Msps, over the workload run's saturated interval, on release 2.0's final layout
-# Another release sets PEAK_RELEASE, PEAK_DESIGN, PEAK_RESULTS, PEAK_SYNTHESIS and PEAK_WORKLOAD_OUT.
+# Another release sets PEAK_RELEASE, PEAK_DESIGN, PEAK_RESULTS, PEAK_SYNTHESIS and PEAK_WORKLOAD_OUT (peak and eco-peak
+# below for releases 1.1 and 1.2, cp-peak for release 3.0).
 PEAK_CONFIG = signoff/meilen_bd_low_power_peak.toml
 PEAK_THREADS ?= 3
 PEAK_RELEASE ?= $(LP_VARIANT)
@@ -37,3 +38,37 @@ lp-peak-power-bad:
 	! $(PEAK_POWER) $(PEAK_WORKLOAD_OUT)/report.json > $(PEAK_WORK)/peak_window_bad.log 2>&1
 	cat $(PEAK_WORK)/peak_window_bad.log
 	grep -q "^FAIL: $(PEAK_WORKLOAD_OUT)/report.json covers the whole run" $(PEAK_WORK)/peak_window_bad.log
+
+# releases 1.1 and 1.2 at sustained 100 Msps, with IR drop and current density at the fast corner's figure
+BASE_PEAK = PEAK_RELEASE=base PEAK_DESIGN=design.json PEAK_RESULTS=$(FINAL_RESULTS) \
+	PEAK_SYNTHESIS=$(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/base PEAK_WORKLOAD_OUT=$(SIGNOFF_OUT)
+SKIP_EMPTY_PEAK = PEAK_RELEASE=$(ECO_NAME) PEAK_DESIGN=$(ECO_SRC)/design.json PEAK_RESULTS=$(ECO_RESULTS_DIR) \
+	PEAK_SYNTHESIS=$(ECO_RESULTS_DIR) PEAK_WORKLOAD_OUT=$(ECO_SIGNOFF_OUT)
+
+.PHONY: peak eco-peak
+
+peak:
+	$(MAKE) --no-print-directory lp-peak-typ lp-peak-fast lp-peak-power $(BASE_PEAK)
+
+eco-peak:
+	$(MAKE) --no-print-directory lp-peak-typ lp-peak-fast lp-peak-power $(SKIP_EMPTY_PEAK)
+
+# a trial of a core grid on a placed or tree database (scripts/grid_trial.tcl), judged against the chip's grid on the
+# same database; PDN_PITCH_VERTICAL and PDN_PITCH_HORIZONTAL give the trial's pitches
+TRIAL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/base/4_1_cts.odb
+TRIAL_SDC ?= $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/base/4_cts.sdc
+TRIAL_OUT ?= build/checks/grid_trial
+TRIAL_ACTIVITY ?= 0.2
+
+.PHONY: grid-trial
+
+grid-trial: sram-views
+	mkdir -p $(TRIAL_OUT)
+	TRIAL_LIBS="$(ESTIMATE_LIBS)" TRIAL_ODB=$(TRIAL_ODB) TRIAL_SDC=$(TRIAL_SDC) TRIAL_OUT=$(TRIAL_OUT) \
+		TRIAL_ACTIVITY=$(TRIAL_ACTIVITY) PDN_TCL=$(CURDIR)/flow/pdn.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		openroad -no_init -no_splash -threads 4 -exit scripts/grid_trial.tcl > $(TRIAL_OUT)/grid_trial.log 2>&1 \
+		|| { tail $(TRIAL_OUT)/grid_trial.log; exit 1; }
+	grep "^trial:\|^Total " $(TRIAL_OUT)/grid_trial.log
+	-$(DENSITY_ENV) DENSITY_IR=$(TRIAL_OUT) DENSITY_ODB=$(TRIAL_OUT)/grid.odb $(DENSITY) > $(TRIAL_OUT)/density.log 2>&1
+	grep "^worst \|PASSED\|FAILED" $(TRIAL_OUT)/density.log
+	grep -q "^worst strap" $(TRIAL_OUT)/density.log

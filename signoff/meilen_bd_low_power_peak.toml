@@ -1,6 +1,6 @@
 # release 2.0 at sustained 100 Msps: power, IR drop and current density over the saturated interval of the workload run
 # The release's own configuration carries the power goal of the whole run at the typical corner, so its settings are
-# repeated here. A later release passes its own design, results and synthesis with -D.
+# repeated here. Another release passes its own design, results and synthesis with -D (power/peak.mk).
 include = ["signoff/meilen_bd.limits.toml", "signoff/meilen_bd.common.toml"]
 name = "meilen_bd-$release-peak-$power_corner"
 design = "$design"
