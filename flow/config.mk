@@ -58,11 +58,13 @@ export PDN_TCL = $(FLOW_DESIGN_DIR)/pdn.tcl
 
 # release 1.1 grid
 # At sustained 100 Msps the Metal1 rails beside the vertical straps carry the most current. The straps stand 54.57 um
-# apart on each net (23 VSS and 22 VDD), against 75.6 um, and end 13.6 um from both core edges. Release 2.0 keeps
-# the pitch of its layout.
+# apart on each net (23 VSS and 22 VDD), against 75.6 um, and end 13.6 um from both core edges. Their via stacks
+# took enough of the sample history channel's tracks that global routing overflowed there after repair, so that
+# channel has 24 rows, as in release 3.0. Release 2.0 keeps the grid and macro places of its layout.
 ifeq ($(filter low_power%,$(FLOW_VARIANT)),)
 export PDN_PITCH_VERTICAL = 54.57
 export PDN_PITCH_HORIZONTAL = 75.6
+export MACRO_WIDE_CHANNEL = u_shist1 24
 endif
 
 # release 3.0 outline
