@@ -24,7 +24,12 @@ if {[info exists ::env(PDN_PITCH_VERTICAL)]} {
   set vertical_pitch $::env(PDN_PITCH_VERTICAL)
   set horizontal_pitch $::env(PDN_PITCH_HORIZONTAL)
 }
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $vertical_pitch -offset 13.6 -extend_to_core_ring
+# PDN_WIDTH_VERTICAL is read by grid trials (make grid-trial); no release sets it.
+set vertical_width 2.2
+if {[info exists ::env(PDN_WIDTH_VERTICAL)]} {
+  set vertical_width $::env(PDN_WIDTH_VERTICAL)
+}
+add_pdn_stripe -grid core -layer TopMetal1 -width $vertical_width -pitch $vertical_pitch -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch $horizontal_pitch -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -53,22 +53,28 @@ peak:
 eco-peak:
 	$(MAKE) --no-print-directory lp-peak-typ lp-peak-fast lp-peak-power $(SKIP_EMPTY_PEAK)
 
-# a trial of a core grid on a placed or tree database (scripts/grid_trial.tcl), judged against the chip's grid on the
-# same database; PDN_PITCH_VERTICAL and PDN_PITCH_HORIZONTAL give the trial's pitches
+# a trial of a core grid on a placed, tree or final database (scripts/grid_trial.tcl): PDN_PITCH_VERTICAL,
+# PDN_PITCH_HORIZONTAL and PDN_WIDTH_VERTICAL give the trial's grid (TRIAL_KEEP_GRID=1 in the environment keeps the
+# database's), TRIAL_POWER a sign-off power/instances.tsv and TRIAL_VOLTS that corner's supply. The current density
+# check reads the solution; its verdict is printed, not taken, since a trial is no sign-off.
 TRIAL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/base/4_1_cts.odb
 TRIAL_SDC ?= $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/base/4_cts.sdc
 TRIAL_OUT ?= build/checks/grid_trial
 TRIAL_ACTIVITY ?= 0.2
+TRIAL_POWER ?=
+TRIAL_VOLTS ?=
 
 .PHONY: grid-trial
 
 grid-trial: sram-views
 	mkdir -p $(TRIAL_OUT)
 	TRIAL_LIBS="$(ESTIMATE_LIBS)" TRIAL_ODB=$(TRIAL_ODB) TRIAL_SDC=$(TRIAL_SDC) TRIAL_OUT=$(TRIAL_OUT) \
-		TRIAL_ACTIVITY=$(TRIAL_ACTIVITY) PDN_TCL=$(CURDIR)/flow/pdn.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		TRIAL_ACTIVITY=$(TRIAL_ACTIVITY) TRIAL_POWER=$(TRIAL_POWER) TRIAL_VOLTS=$(TRIAL_VOLTS) \
+		TRIAL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef PDN_TCL=$(CURDIR)/flow/pdn.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 		openroad -no_init -no_splash -threads 4 -exit scripts/grid_trial.tcl > $(TRIAL_OUT)/grid_trial.log 2>&1 \
 		|| { tail $(TRIAL_OUT)/grid_trial.log; exit 1; }
-	grep "^trial:\|^Total " $(TRIAL_OUT)/grid_trial.log
-	-$(DENSITY_ENV) DENSITY_IR=$(TRIAL_OUT) DENSITY_ODB=$(TRIAL_OUT)/grid.odb $(DENSITY) > $(TRIAL_OUT)/density.log 2>&1
+	grep "^trial:" $(TRIAL_OUT)/grid_trial.log
+	-$(DENSITY_ENV) DENSITY_IR=$(TRIAL_OUT) DENSITY_ODB=$(TRIAL_OUT)/grid.odb \
+		$(if $(TRIAL_VOLTS),DENSITY_SUPPLY_VOLTS=$(TRIAL_VOLTS)) $(DENSITY) > $(TRIAL_OUT)/density.log 2>&1
 	grep "^worst \|PASSED\|FAILED" $(TRIAL_OUT)/density.log
 	grep -q "^worst strap" $(TRIAL_OUT)/density.log
