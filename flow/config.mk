@@ -65,6 +65,10 @@ ifeq ($(filter low_power%,$(FLOW_VARIANT)),)
 export PDN_PITCH_VERTICAL = 54.57
 export PDN_PITCH_HORIZONTAL = 75.6
 export MACRO_WIDE_CHANNEL = u_shist1 24
+# The post-route ECO sizes the drivers of pins over their slew limit (u_shist0's A_MEN at 0.677 ns against 0.595 ns in
+# run 29) and gives the reset synchronizers a delay cell for removal in scan shift.
+export ECO_SLEW_ROUNDS = 1
+export ECO_RESET_REMOVAL = 1
 endif
 
 # release 3.0 outline

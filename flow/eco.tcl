@@ -447,6 +447,46 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sync_cells delay cells at synchronizer inputs"
 
+# reset synchronizer removal in scan shift
+# In scan shift rst_n is a tester input on scan_clk, and the reset synchronizers' flip-flops take it on RESET_B directly.
+# Sign-off checks removal there, while the func constraints bound rst_n by a maximum delay with no hold check, so no
+# repair here sees it. In release 1.1's layout of run 29 the core reset synchronizer, clocked 1.31 ns after the pin at
+# the fast corner, missed removal by 0.066 ns behind rst_n's scan hold chain. ECO_RESET_REMOVAL gives the RESET_B pins of
+# each reset synchronizer one delay cell of their own, which the maximum delay of 10 ns on rst_n takes easily.
+if {[info exists ::env(ECO_RESET_REMOVAL)] && $::env(ECO_RESET_REMOVAL)} {
+  set reset_cells 0
+  foreach sync {u_core/u_clk_rst/u_core_rst u_core/u_clk_rst/u_smp_rst} {
+    set sinks {}
+    foreach stage {stage1_q stage2_q} {
+      set flop [$block findInst "$sync/${stage}\$_DFF_PN0_"]
+      if {$flop eq "NULL"} {
+        error "eco: reset synchronizer flip-flop $sync/${stage} not found"
+      }
+      lappend sinks [$flop findITerm RESET_B]
+    }
+    set input [[lindex $sinks 0] getNet]
+    if {[[lindex $sinks 1] getNet] ne $input} {
+      error "eco: the stages of $sync take their reset from different nets"
+    }
+    set name reset_hold_$reset_cells
+    set delay [odb::dbInst_create $block $sync_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    [$delay findITerm A] connect $input
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $output
+    }
+    [$delay findITerm X] connect $output
+    set flop [[lindex $sinks 1] getInst]
+    lassign [$flop getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    puts "eco: $name drives the resets of $sync from [$input getName]"
+    incr reset_cells
+  }
+}
+
 # legalize new and resized cells
 # Cells further than 10 um from them are held in place. With all other cells held, a resized register moved 68 um to
 # the nearest gap, while neighbours that step aside cost only their own short routes.
