@@ -481,6 +481,10 @@ if {[info exists ::env(ECO_RESET_REMOVAL)] && $::env(ECO_RESET_REMOVAL)} {
     lassign [$flop getLocation] x y
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
+    # global_connect passes over cells held dont_touch, so the supplies are tied here
+    foreach supply {VDD VSS} {
+      [$delay findITerm $supply] connect [$block findNet $supply]
+    }
     $delay setDoNotTouch 1
     puts "eco: $name drives the resets of $sync from [$input getName]"
     incr reset_cells
