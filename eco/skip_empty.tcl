@@ -554,12 +554,26 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_5_skip_empty_drc.rpt -verbose 1
 # antenna diodes
 # The router's own antenna repair legalizes its diodes with the detailed placer, which finds no room while the fill
 # is in. Each net that breaks the rule gets a diode in fill beside each of its gate inputs and is routed again.
+# Every net is checked, since the router may move wires of nets that the edit did not touch: on run 29's layout it
+# took the wire of the chain's output net (net8559) over the rule.
 set diodes 0
+set antenna_report $::env(REPORTS_DIR)/5_5_skip_empty_antenna_round.log
 for {set round 1} {$round <= 3} {incr round} {
   set violating {}
-  foreach net $touched {
-    if {[check_antennas -net [$net getName]] > 0} {
-      lappend violating $net
+  if {[check_antennas -report_file $antenna_report] > 0} {
+    set stream [open $antenna_report]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^Net: (\S+)} $line -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco: antenna report names $name, which is no net"
+        }
+        lappend violating $net
+      }
+    }
+    close $stream
+    if {$violating eq ""} {
+      error "eco: check_antennas found violations that $antenna_report does not name"
     }
   }
   puts "eco antenna round $round: [llength $violating] nets: [lmap net $violating {$net getName}]"
@@ -591,7 +605,34 @@ puts "eco router violations: [drt::detailed_route_num_drvs]"
 step_time droute
 
 # the rest of each span is filled again, under names of its own
+# The placer's grid can lag the cells put into fill since its last run: on run 29's layout it put a fill_1 under the
+# third site of an antenna diode. Fill that lies wholly under a new cell is removed, and a partial overlap stops the ECO.
 filler_placement -prefix FILLER_eco_ $::env(FILL_CELLS)
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_instances [$inst getName]] && ![is_fill $inst]} {
+    lappend new_boxes [$inst getBBox]
+  }
+}
+set buried 0
+foreach fill [$block getInsts] {
+  if {![string match FILLER_eco_* [$fill getName]]} {
+    continue
+  }
+  set fbox [$fill getBBox]
+  foreach box $new_boxes {
+    if {[$fbox xMin] < [$box xMax] && [$box xMin] < [$fbox xMax] && [$fbox yMin] < [$box yMax] && [$box yMin] < [$fbox yMax]} {
+      if {[$fbox xMin] >= [$box xMin] && [$fbox xMax] <= [$box xMax] && [$fbox yMin] >= [$box yMin] && [$fbox yMax] <= [$box yMax]} {
+        puts "eco: [$fill getName] lies under a new cell and is removed"
+        odb::dbInst_destroy $fill
+        incr buried
+        break
+      }
+      error "eco: [$fill getName] overlaps a new cell in part"
+    }
+  }
+}
+puts "eco: $buried fill cells under new cells removed"
 check_placement
 global_connect
 
