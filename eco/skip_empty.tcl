@@ -605,8 +605,10 @@ puts "eco router violations: [drt::detailed_route_num_drvs]"
 step_time droute
 
 # the rest of each span is filled again, under names of its own
-# The placer's grid can lag the cells put into fill since its last run: on run 29's layout it put a fill_1 under the
-# third site of an antenna diode. Fill that lies wholly under a new cell is removed, and a partial overlap stops the ECO.
+# The placer keeps the cells that it read at its last run: on run 29's layout it put fill over the sites of an antenna
+# diode placed since then. check_placement reads the database again first, and fill that still lies wholly under a
+# new cell is removed, while a partial overlap stops the ECO.
+check_placement
 filler_placement -prefix FILLER_eco_ $::env(FILL_CELLS)
 set new_boxes {}
 foreach inst [$block getInsts] {
