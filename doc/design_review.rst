@@ -439,3 +439,21 @@ Where that test or run does not exist yet, the last column says so.
      - minor
      - Corrected. The utilization of about 67% is unchanged.
      - The floorplan check's utilization on release 3.0's layouts.
+   * - DR-39
+     - Releases 1.1 and 1.2, peak load. Their IR drop and current density
+       were judged at the workload run's average power only, 87.8 mW
+       typical and 108.9 mW fast, which already put a VSS Metal1 rail at
+       91.4% of the current bar at 1.25 times the fast figure. Release 2.0
+       draws 1.36 times its average at sustained 100 Msps, so the bars were
+       not shown to hold at peak load.
+     - serious
+     - Both releases are measured at sustained 100 Msps at the typical and
+       fast corners on their final layouts, with the drop and current bars
+       at 1.25 times the fast figure, and the grid is mended where a bar
+       fails.
+     - ``make peak`` and ``make eco-peak`` (in ``make signoff`` and ``make
+       eco-signoff``). Release 1.1's first layout (run 27) drew 133.23 mW
+       and failed at 112.9% of the current bar; with vertical straps 54.57 um
+       apart and a wider sample history channel, run 29's layout passes at
+       73.9% (record Releases 1.1 and 1.2 at sustained 100 Msps); release
+       1.2 on it is not yet built.

@@ -396,85 +396,61 @@ Power and supply grid
 
 Power is computed by sign-off on the final netlist with extracted parasitics,
 at the typical corner (1.2 V, 25 C) in func, over the testbench run
-``workload``. That run is the peak workload of the design. It sends
-full-scale samples over six slots of 1,024 samples at alpha 4, GAP 1 and
-GUARD 0, which keeps the estimator and the report bus saturated. The static
-IR drop and the current density are taken at that power.
+``workload`` from reset to the end of the drain. That run sends full-scale
+samples over six slots of 1,024 samples at alpha 4, GAP 1 and GUARD 0, which
+keeps the estimator and the report bus saturated, and it is idle before and
+after its stream. The peak load is sustained 100 Msps: the same run over its
+saturated interval (16,777 to 78,225 ns), in which every ``smp_clk`` edge
+carries a valid sample.
 
-The static drop on each rail must stay under 2% of 1.2 V at 1.25 times the
-workload's power, which is 1.6% at the workload's own power. The current in
-every strap, via stack and pad connection must stay under 70% of the DC limit
-of the technology LEF at 1.25 times the same power.
+The IR drop and current density bars use the power at sustained 100 Msps at
+the fast corner, the highest of the cases measured: the static drop on each
+rail must stay under 2% of the supply, and the current in every strap, via
+stack and pad connection under 70% of the DC limit of the technology LEF, both
+at 1.25 times that power (``make peak``, ``make eco-peak``, ``make
+lp-peak-fast``, ``make cp-peak``). Sign-off's own ``ir`` check judges the drop
+at the workload run's average power against 1.6% as well.
 
-The figures come from sign-off run 14 and the current density check on its
-currents.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Bar
-     - Value
-     - Margin
-   * - Power at the workload, typical
-     -
-     - 87.8 mW
-     -
-   * - Static IR drop, worst rail, at the workload's power
-     - 1.6%
-     - 0.74% (8.9 mV)
-     - 0.86 points
-   * - Current density at 1.25 times, worst item
-     - 70% of the DC limit
-     - 81.4% of the bar (VSS Metal1 rail)
-     - 18.6% of the bar
-
-The same workload was also taken through sign-off's power and IR checks at
-the fast and the slow corner, on run 14's layout, with the configuration
-variant ``signoff/meilen_bd_power.toml`` (``--only power,ir`` and
-``-D power_corner=CORNER``). The current density check was run on each of
-their IR solutions at 1.25 times that corner's own currents, with the
-corner's supply. The fast corner's power is 1.240 times the typical figure,
-just under the factor of 1.25 (109.8 mW) that the typical analysis allows
-for, and the slow corner's is 0.80 times. Both corners also meet the drop
-and current bars at 1.25 times their own power.
+Release 1.1's figures come from run 29: the workload from its sign-off, and the
+sustained rate from the peak targets run by hand on its layout before the ECO's
+slew and reset changes, which added three cells and resized one:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Case
      - Power
-     - Of 1.25 times typical
-     - IR drop at the corner's power
-     - IR drop at 1.25 times
-     - Current density at 1.25 times
-   * - typ_1p20V_25C (run 14)
-     - 87.8 mW
-     - 80.0%
-     - 0.74% (8.9 mV)
-     -
-     - 81.4% of the bar
-   * - fast_1p32V_m40C
-     - 108.9 mW
-     - 99.2%
-     - 0.76% (10.0 mV)
-     - 0.95% (12.5 mV, VDD)
-     - 91.4% of the bar (VSS Metal1 rail)
-   * - slow_1p08V_125C
-     - 70.4 mW
-     - 64.1%
-     - 0.74% (7.9 mV)
-     - 0.92% (9.9 mV, VDD)
-     - 73.1% of the bar (VSS Metal1 rail)
+     - IR drop at that power
+     - Worst current at 1.25 times, of the bar
+   * - Workload, typical
+     - 88.29 mW
+     - 0.67% (8.0 mV)
+     - 55.5% (VDD Metal1 rail)
+   * - Sustained 100 Msps, typical
+     - 107.55 mW
+     - 0.79% (9.5 mV)
+     - not run (the fast case bounds it)
+   * - Sustained 100 Msps, fast
+     - 133.79 mW
+     - 0.81% (10.7 mV); at 1.25 times 1.02% (VDD), 0.89% (VSS)
+     - 73.9% (VDD Metal1 between the ring and the core's west edge; VSS 71.8%)
 
-Of the fast corner's power, 18.1 mW is the pads' own, which the IR solution
-leaves out, and leakage is 0.03 mW. The slow corner's leakage is 0.06 mW.
+Release 1.2 on that layout has not been built yet (README, Open). Release 1.1's
+first layout, with vertical straps 75.6 um apart (run 14, rebuilt in run 27),
+put a VSS Metal1 rail at 112.9% of the bar at its fast sustained 133.23 mW;
+the straps now stand 54.57 um apart (specification, section Power grid;
+record Releases 1.1 and 1.2 at sustained 100 Msps). On run 14's layout the
+workload's average was also taken to the fast and slow corners (1.240 and
+0.80 times the typical 87.8 mW, runs/power_corners.rst); on the present
+layout it was not, since the fast sustained case is higher than both.
 
-The maps of drop and of current against its bar are
-``runs/meilen_bd_ir_VDD.png``, ``runs/meilen_bd_ir_VSS.png``,
-``runs/meilen_bd_current_VDD.png`` and ``runs/meilen_bd_current_VSS.png``.
-The pads' own current is not part of the IR solution, and the split of the
-power between VDD and IOVDD was not read.
+The maps of drop and of current against its bar at 1.25 times the fast
+sustained power are ``runs/meilen_bd_peak_fast_ir_VDD.png``,
+``runs/meilen_bd_peak_fast_ir_VSS.png``,
+``runs/meilen_bd_peak_fast_current_VDD.png`` and
+``runs/meilen_bd_peak_fast_current_VSS.png``. The pads' own current is not
+part of the IR solution, and the split of the power between VDD and IOVDD was
+not read.
 
 Estimated figures
 -----------------
@@ -491,7 +467,8 @@ purpose, and are estimates.
    * - Power, IR drop, current density
      - Activity from a simulation without cell delays, at every corner
      - Glitches are not counted. Sign-off's own power figure is the typical
-       corner's; the fast and slow corners were run once, on run 14's layout
+       corner's over the whole workload run; the sustained rate is measured at
+       the typical and fast corners
    * - SRAM timing at the fast corner (1.32 V, -40 C)
      - The kit's SRAM Liberty at 1.32 V and -55 C, since it has no -40 C view
      - Hold and setup of SRAM paths at the fast corner are read 15 C colder

@@ -554,8 +554,9 @@ Macros are placed R0 or MX, so their supply pins stay upright on Metal4.
 Every pin edge faces a channel of at least 60 um with rows, which holds the
 capture and write registers. Rows stop 2 um short of every macro, because a
 row that abuts an SRAM puts its well, implant and Metal1 rail shapes against
-the SRAM's own. Each channel is therefore 18 rows high, and at least 17
-rows (64.26 um) remain. The even count puts every MX macro on an even row,
+the SRAM's own. Each channel is therefore 18 rows high (24 for the sample
+history channel of release 1.1, see Power grid), and at least 17 rows
+(64.26 um) remain. The even count puts every MX macro on an even row,
 so the row in front of its pins is R0, with its NWell away from the SRAM's. The capture registers of each macro are placed in the
 first rows in front of its pins, each near its own A_DOUT pin. The clock reaches the correlator along the south
 band and the macros through the east column and the channels, so it crosses
@@ -567,13 +568,23 @@ Power grid
 Signals use Metal1 to Metal5. The grid is a core ring on TopMetal1 and
 TopMetal2 tied to the pads, Metal1 follow-pin rails, TopMetal1 vertical and
 TopMetal2 horizontal straps over the core, and Metal5 straps over the macros
-that cross their Metal4 supply pins. The static drop limit is 2% of 1.2 V on
-each rail at 1.25 times the peak workload's power. The drop is linear in the
-current, so that is 1.6% at the workload's own power, which sign-off measures.
-Current density on every strap, via stack and pad connection must stay under
-70% of the DC limit of the technology LEF at 1.25 times the same power. The
-adder trees need Metal2 to Metal5 tracks, so strap width and pitch over the
+that cross their Metal4 supply pins. The static drop must stay under 2% of
+1.2 V on each rail, and the current on every strap, via stack and pad
+connection under 70% of the DC limit of the technology LEF, both at 1.25
+times the power at sustained 100 Msps (section Peak load). Sign-off also
+judges the drop at the workload run's average power against 1.6%. The adder
+trees need Metal2 to Metal5 tracks, so strap width and pitch over the
 correlator are chosen from the measured current.
+
+Release 1.1's straps are 2.2 um wide. The vertical ones stand 54.57 um apart
+on each net (23 VSS and 22 VDD) and end 13.6 um from both core edges, and the
+horizontal ones 75.6 um apart. At 75.6 um both ways, release 1.1's first
+layout put a VSS Metal1 rail in the sample history channel at 112.9% of the
+current bar at the fast corner's sustained power (record Releases 1.1 and 1.2
+at sustained 100 Msps). The tighter pitch took enough tracks from that
+channel that global routing overflowed there, so in release 1.1 the channel
+between ``u_shist1`` and ``u_shist0`` is 24 rows high. Release 2.0 keeps
+75.6 um both ways and 18 rows in every channel.
 
 Release 2.0
 -----------
@@ -584,7 +595,8 @@ afresh for lower power. Its sources are release 1.2's copy with one more patch
 list only and is applied by ``make lp-src``. The goal is sign-off's
 ``power_mw`` at the workload of at most 80.0 mW at the typical corner, against
 release 1.2's 87.81 mW. Every other target holds as for release 1.1, on the
-same outline, pad ring, pin order, macro places and 8 scan chains.
+same outline, pad ring, pin order and 8 scan chains, with the macro channels
+of 18 rows and the grid of release 1.1's first layout.
 
 Release 1.2's power splits as follows at the workload (run 16, sign-off's own
 power inputs, recomputed cell by cell in the power breakdown record).
@@ -878,8 +890,9 @@ The first build of record (run 23) had a vertical pitch of 77.9 um (16 VSS and
 15 VDD straps), and its fast sustained case put a VSS Metal1 rail at the
 correlator's west edge at 101.3% of the bar, beside a VSS strap. A rail
 carries the current of the cells between the strap and the midpoint to the
-next one, so the current at the strap scales with the pitch: 68.73 um gives
-68.73 / 77.9 = 0.88 of it, about 89% of the bar, for four more straps. The
+next one, so the current at the strap falls with the pitch, by 68.73 / 77.9 =
+0.88 for four more straps, or less where part of the rails' current runs on
+to the core ring. The
 same run's worst pad connection, 108.6%, was a slanted solver segment along
 the west pad ring's 18 um VDD bus through a 1 um I/O filler, which the check
 then sized at 1 um. Sized across the bus it is 6.0%, and the worst pad

@@ -342,3 +342,38 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - 0
      - 0
      - 762,012 (3.0, spares included)
+   * - :doc:`peak_load_release_1_1`, run 27 (clean checkout of ``ba9f3e6``), release 1.1
+     - release 1.1's layout rebuilt (SIGNOFF PASS, 30, record compared; own checks 12 of 12); at the fast corner's
+       sustained 133.23 mW its grid failed the current bar (112.9% on a VSS Metal1 rail)
+     - +0.208
+     - 0
+     - +0.055 (func), +0.016 (scan_shift)
+     - 0
+     - 0
+     - as run 14
+   * - :doc:`peak_load_release_1_1`, run 28 (clean checkout of ``6059d7c``, vertical pitch 54.57 um), release 1.1
+     - global route failed after repair (``GRT-0232``, the sample history channel); stopped
+     - not read
+     - not read
+     - not read
+     - 1 to 2 tracks in about ten gcells
+     - not run
+     - not read
+   * - :doc:`peak_load_release_1_1`, run 29 (clean checkout of ``ee23931``, channel of 24 rows; moved to ``edf3246``
+       after detailed routing for the ECO and everything after it), release 1.1
+     - GDS; ``SIGNOFF PASS meilen_bd: 29 passed`` with the record written; own checks passed; 73.9% of the current bar
+       at the fast sustained power (before the ECO changes)
+     - +0.197
+     - 0
+     - +0.046 (func), +0.038 (scan_shift)
+     - 0
+     - 0
+     - 794,988 (routed)
+   * - :doc:`peak_load_release_1_1`, run 30 (clean checkout of ``576d59f``), release 1.1
+     - detailed routing; the routed database equals run 29's (sha1 ``0ec6434d``); stopped before the ECO
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read

@@ -3,19 +3,19 @@ meilen_bd,bench_report_cycles_per_descriptor,16
 meilen_bd,bench_sample_overruns,0
 meilen_bd,bench_saturated_from_ns,16777
 meilen_bd,bench_saturated_to_ns,78225
-meilen_bd,cell_area_um2,794636
+meilen_bd,cell_area_um2,794988
 meilen_bd,core_area_um2,2.56196e+06
 meilen_bd,die_area_um2,5.47778e+06
-meilen_bd,excepted_endpoints,1208
+meilen_bd,excepted_endpoints,1212
 meilen_bd,exceptions,17
-meilen_bd,hold_slack_ns,0.016163
+meilen_bd,hold_slack_ns,0.037627
 meilen_bd,max_delays_ns,17.272
 meilen_bd,period_ns,7.272
-meilen_bd,power_mw,87.8049
-meilen_bd,setup_slack_ns,0.208431
+meilen_bd,power_mw,88.2921
+meilen_bd,setup_slack_ns,0.197205
 meilen_bd,synth_cells,46379
-meilen_bd,timed_endpoints,52919
-meilen_bd,wire_length_um,2.23772e+06
+meilen_bd,timed_endpoints,52921
+meilen_bd,wire_length_um,2.19808e+06
 meilen_bd-compact,bench_report_cycles_per_descriptor,16
 meilen_bd-compact,bench_sample_overruns,0
 meilen_bd-compact,bench_saturated_from_ns,16777
