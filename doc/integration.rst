@@ -243,11 +243,11 @@ Every input, clocks included, is timed with a transition of 1.0 ns at its pin.
 
 Skew between a forwarded clock and its data on the board is part of the port
 delays below, not of the clock. Inside the die, the core clock tree was built
-for an insertion delay of 3.5 ns and a skew of 0.6 ns. On the final layout
-of run 14, with sign-off's parasitics, the insertion delay from the ``clk``
-pin is 3.287 ns and the skew 0.457 ns at the slow corner. Sign-off's mean
-arrival of the core clock at its registers is 2.99 ns (slow), 1.88 ns
-(typical) and 1.29 ns (fast).
+for an insertion delay of 3.5 ns and a skew of 0.6 ns. On release 1.1's final layout
+(run 29), with sign-off's parasitics, the insertion delay from the ``clk``
+pin is 3.330 ns and the skew 0.468 ns at the slow corner. Sign-off's mean
+arrival of the core clock at its registers is 3.02 ns (slow), 1.90 ns
+(typical) and 1.30 ns (fast).
 
 Reset
 -----
@@ -389,7 +389,7 @@ the 8.0 ns that the timing guarantees. In scan shift the ``rpt_clk`` pin
 carries ``clk``, and the sample and SPI clock pins are not used, since the
 test clock muxes select ``clk``.
 
-In sign-off run 14 every port path met its timing in every mode and corner, with a port skew of 0.94 ns in scan shift against 1.2 ns.
+In release 1.1's sign-off (run 29) every port path met its timing in every mode and corner, with a port skew of 0.88 ns in scan shift against 1.2 ns.
 
 Power and supply grid
 ---------------------
@@ -532,7 +532,7 @@ and no capture pattern exists, so only shift is part of the test procedure
 below.
 
 The chain figures below come from the gate-level scan shift test on the
-final netlist of run 14, with 5,091 scan flip-flops and 10 lockup latches.
+final netlist of run 29, with 5,091 scan flip-flops and 10 lockup latches.
 
 .. list-table::
    :header-rows: 1
@@ -546,15 +546,15 @@ final netlist of run 14, with 5,091 scan flip-flops and 10 lockup latches.
    * - 0
      - ``smp_i[0]``
      - ``rpt_data[0]``
-     - 634
+     - 635
      - 1
-     - 634
+     - 635
    * - 1
      - ``smp_i[1]``
      - ``rpt_data[1]``
-     - 636
+     - 637
      - 1
-     - 636
+     - 637
    * - 2
      - ``smp_i[2]``
      - ``rpt_data[2]``
@@ -564,41 +564,42 @@ final netlist of run 14, with 5,091 scan flip-flops and 10 lockup latches.
    * - 3
      - ``smp_i[3]``
      - ``rpt_data[3]``
-     - 635
+     - 639
      - 1
-     - 635
+     - 639
    * - 4
      - ``smp_i[4]``
      - ``rpt_data[4]``
-     - 641
+     - 640
      - 1
-     - 641
+     - 640
    * - 5
      - ``smp_i[5]``
      - ``rpt_data[5]``
-     - 635
+     - 634
      - 1
-     - 635
+     - 634
    * - 6
      - ``smp_i[6]``
      - ``rpt_data[6]``
-     - 638
+     - 636
      - 1
-     - 638
+     - 636
    * - 7
      - ``smp_i[7]``
      - ``rpt_data[7]``
-     - 637
+     - 635
      - 2
-     - 637
+     - 635
 
-In release 1.2 the ``CTRL.skip_empty`` register is a scan flip-flop on chain
-1, which then has 637 flip-flops and 637 shift cycles, with 5,092 scan
-flip-flops in all. The other chains are unchanged.
+In release 1.2 the ``CTRL.skip_empty`` register is a scan flip-flop stitched
+into the chain of the register beside it: chain 2 on run 29's layout, which
+then has 636 flip-flops and 636 shift cycles, with 5,092 scan flip-flops in
+all. The other chains are unchanged.
 
 The tester's inputs are timed against the ``clk`` pin with no minimum delay,
 while the tree clocks the registers 1.3 to 3 ns later. Delay cells behind the
-tester input pads cover that hold. Sign-off run 14 met scan shift hold at every corner, with 0.016 ns at the fast corner, and the gate-level shift test passed on all eight chains.
+tester input pads cover that hold. Release 1.1's sign-off (run 29) met scan shift hold at every corner, with 0.038 ns at the fast corner, and the gate-level shift test passed on all eight chains.
 
 Memory BIST
 -----------
@@ -960,9 +961,9 @@ released has a pitch of 68.73 um (runs/release_3_0.rst).
 Open items
 ----------
 
-Sign-off run 14, one ``make signoff`` from a clean checkout, passed every
-check of the sign-off command and every own check on its layout. Still open:
+Release 1.1's build of record, run 29, passed every check of the sign-off
+command and every own check on its layout, the sustained power included.
+Still open:
 
-- Scan shift hold at the fast corner is +0.016 ns.
 - No ATPG has been run and no capture pattern exists.
-- The power, IR drop and current figures are for the typical corner only.
+- Release 1.2 on release 1.1's present layout: see the README.
