@@ -411,9 +411,7 @@ at 1.25 times that power (``make peak``, ``make eco-peak``, ``make
 lp-peak-fast``, ``make cp-peak``). Sign-off's own ``ir`` check judges the drop
 at the workload run's average power against 1.6% as well.
 
-Release 1.1's figures come from run 29: the workload from its sign-off, and the
-sustained rate from the peak targets run by hand on its layout before the ECO's
-slew and reset changes, which added three cells and resized one:
+Release 1.1's figures come from run 29 (sign-off and ``make peak``):
 
 .. list-table::
    :header-rows: 1
@@ -427,12 +425,12 @@ slew and reset changes, which added three cells and resized one:
      - 0.67% (8.0 mV)
      - 55.5% (VDD Metal1 rail)
    * - Sustained 100 Msps, typical
-     - 107.55 mW
+     - 107.54 mW
      - 0.79% (9.5 mV)
      - not run (the fast case bounds it)
    * - Sustained 100 Msps, fast
-     - 133.79 mW
-     - 0.81% (10.7 mV); at 1.25 times 1.02% (VDD), 0.89% (VSS)
+     - 133.78 mW
+     - 0.81% (10.8 mV); at 1.25 times 1.02% (VDD), 0.89% (VSS)
      - 73.9% (VDD Metal1 between the ring and the core's west edge; VSS 71.8%)
 
 Release 1.2 on that layout has not been built yet (README, Open). Release 1.1's

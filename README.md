@@ -32,7 +32,7 @@ rail, run 27): the vertical straps now stand 54.57 um apart instead of
 75.6 um, the sample history channel is 24 rows high, and the post-route ECO
 sizes for slew and delays the reset synchronizers' resets for removal in scan
 shift (runs/peak_load_release_1_1.rst). Their build of record is run 29,
-commit `edf3246`: `make signoff` gave `SIGNOFF PASS meilen_bd: 29 passed` with its record written to `runs/signoff.csv`, and the own checks that had ended when this README was written passed (pin list, scan shift on 8 chains, BIST and four-state reset on the netlist, clock tree, macro pins, current density, latency, floorplan, views); its `make peak` was still running. On run 29's layout before the ECO changes, the sustained power was 107.55 mW typical and 133.79 mW fast, with the worst current at 1.25 times the fast figure at 73.9% of the bar (runs/peak_load_release_1_1.rst).
+commit `edf3246`: `make signoff` gave `SIGNOFF PASS meilen_bd: 29 passed` with its record written to `runs/signoff.csv`, and its own checks passed, 13 of 13 (pin list, scan shift on 8 chains, BIST and four-state reset on the netlist, clock tree, macro pins, current density, latency, floorplan, views, `make peak`, checkout unchanged). At sustained 100 Msps release 1.1 draws 107.54 mW typical and 133.78 mW fast, and at 1.25 times the fast figure its worst current is 73.9% of the bar and its drop 1.02% (runs/peak_load_release_1_1.rst).
 
 Run 29 built the flow to detailed routing in a clean checkout of `ee23931`,
 whose flow inputs for release 1.1 are those of `edf3246` (the later commits
@@ -70,29 +70,30 @@ The RTL is now locked, and release 1.2's RTL change lives only in
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (run 14, run 15 the same) | Release 1.2 (run 15) | Release 2.0 (run 20, commit `8dcbb6d`) | Release 3.0 (run 26, commit `62ee192`) |
+| Target | Specification | Release 1.1 (run 29, commit `edf3246`) | Release 1.2 (run 15, on release 1.1's first layout; not signed off at sustained power, see Open) | Release 2.0 (run 20, commit `8dcbb6d`) | Release 3.0 (run 26, commit `62ee192`) |
 |---|---|---|---|---|---|
-| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.208 ns (func, mbist, slow), +4.51 ns (scan_shift) | +0.205 ns (func, mbist, slow), +4.45 ns (scan_shift) | +0.063 ns (func, slow), +0.174 ns (mbist, slow), +6.14 ns (scan_shift) | +0.076 ns (func, slow), +0.242 ns (mbist, slow), +7.67 ns (scan_shift) |
-| Setup and hold, every mode and corner | met | worst hold +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.045 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.084 ns (func, fast), +0.067 ns (scan_shift, fast) |
+| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.197 ns (func, slow), +0.218 ns (mbist, slow), +5.14 ns (scan_shift) | +0.205 ns (func, mbist, slow), +4.45 ns (scan_shift) | +0.063 ns (func, slow), +0.174 ns (mbist, slow), +6.14 ns (scan_shift) | +0.076 ns (func, slow), +0.242 ns (mbist, slow), +7.67 ns (scan_shift) |
+| Setup and hold, every mode and corner | met | worst hold +0.046 ns (func, fast), +0.038 ns (scan_shift, fast) | +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.045 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.084 ns (func, fast), +0.067 ns (scan_shift, fast) |
 | Throughput | one sample per core cycle, no FIFO overrun | `sample_overruns` 0 (bench run `workload`) | 0 | 0 | 0 |
 | Report rate | one descriptor per 16 core cycles | 16.00 (bench run `workload`) | 16.00 | 16.00 | 16.00 |
 | FIFO output to threshold decision | at most 11 core cycles | 7 (`make latency`) | 7, on the patched RTL | 7, on the gated RTL | 7, on the gated RTL |
-| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,133 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | 54,147 placed: 13 added by the ECO (12 logic cells and a buffer), one antenna diode and 10 fill cells | 43,693 cells after synthesis, 51,806 placed, with 45 clock gate copies | 43,693 cells after synthesis, 52,336 placed, with 546 spare cells |
-| Utilization, outline | 53%, die at most 5,478,000 um2 | 54.73% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | 54.74%, outline unchanged | 53.18%, outline unchanged | release 3.0: die at most 4,650,000 um2; 4,648,216 um2 (1,916 x 2,426 um), core 1,195.68 x 1,701.00 um, 67.3% utilization |
+| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,057 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | 54,147 placed: 13 added by the ECO (12 logic cells and a buffer), one antenna diode and 10 fill cells | 43,693 cells after synthesis, 51,806 placed, with 45 clock gate copies | 43,693 cells after synthesis, 52,336 placed, with 546 spare cells |
+| Utilization, outline | 53%, die at most 5,478,000 um2 | 54.75% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | 54.74%, outline unchanged | 53.18%, outline unchanged | release 3.0: die at most 4,650,000 um2; 4,648,216 um2 (1,916 x 2,426 um), core 1,195.68 x 1,701.00 um, 67.3% utilization |
 | ECO part | at most 100 cells added, none moved or removed | | 13 added, 0 moved, 0 removed, 0 resized, 42 nets rerouted | |  |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.287 ns and 0.457 ns at the slow corner (0.213 ns and 0.143 ns of margin) (`make clock-tree`) | the same, with 4,745 sinks for 4,744 | 3.472 ns and 0.547 ns at the slow corner over 4,750 sinks, 2,143 of them behind gates (`make clock-tree` with the counters' gate nets read; run 20's check missed them and read 3.398 ns and 0.473 ns) | 3.156 ns and 0.531 ns at the slow corner over 4,750 sinks, 2,142 behind gates, every net with parasitics (`make clock-tree`) |
-| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.94 ns | met | met, port skew 0.87 ns | met, port skew 0.91 ns |
-| Clock slew | 150 ps at typical | 55 ps | met | 107 ps | 95 ps |
-| Static IR drop | 1.6% at the workload's power | 0.74% (8.9 mV) at 87.8 mW typical; 0.76% at the fast corner's 108.9 mW, 0.74% at the slow corner's 70.4 mW (runs/power_corners.rst) | 0.74% (8.9 mV) at 87.8 mW | 0.52% (6.2 mV) at 62.36 mW typical; 0.53% at the fast corner's 77.08 mW, 0.52% at the slow corner's 50.29 mW | 0.46% (5.5 mV) at 60.87 mW typical; 0.47% at the fast corner's 75.21 mW, 0.46% at the slow corner's 49.11 mW; 0.62% at the fast corner's sustained 104.05 mW |
-| Current density | under 70% of the DC limit at 1.25 times | worst 81.4% of that bar (VSS Metal1 rail); 91.4% and 73.1% at 1.25 times the fast and slow corners' own power (`make current-density`) | 81.4% | worst 40.1% of the bar (VSS Metal1 rail); 45.0% and 36.2% at 1.25 times the fast and slow corners' own power | worst 59.1% of the bar (VDD Metal1 rail); 66.0% and 53.4% at 1.25 times the fast and slow corners' own power; 93.5% at 1.25 times the fast corner's sustained power (`make cp-peak`) |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.330 ns and 0.468 ns at the slow corner (0.170 ns and 0.132 ns of margin) (`make clock-tree`) | the same, with 4,745 sinks for 4,744 | 3.472 ns and 0.547 ns at the slow corner over 4,750 sinks, 2,143 of them behind gates (`make clock-tree` with the counters' gate nets read; run 20's check missed them and read 3.398 ns and 0.473 ns) | 3.156 ns and 0.531 ns at the slow corner over 4,750 sinks, 2,142 behind gates, every net with parasitics (`make clock-tree`) |
+| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.88 ns | met | met, port skew 0.87 ns | met, port skew 0.91 ns |
+| Clock slew | 150 ps at typical | 48 ps | met | 107 ps | 95 ps |
+| Static IR drop | 1.6% at the workload's power | 0.67% (8.0 mV) at 88.29 mW typical; 0.81% at the fast corner's sustained 133.78 mW, 1.02% at 1.25 times that (bar 2%) | 0.74% (8.9 mV) at 87.8 mW | 0.52% (6.2 mV) at 62.36 mW typical; 0.53% at the fast corner's 77.08 mW, 0.52% at the slow corner's 50.29 mW | 0.46% (5.5 mV) at 60.87 mW typical; 0.47% at the fast corner's 75.21 mW, 0.46% at the slow corner's 49.11 mW; 0.62% at the fast corner's sustained 104.05 mW |
+| Current density | under 70% of the DC limit at 1.25 times | worst 55.5% of that bar at the workload; 73.9% at 1.25 times the fast corner's sustained power (VDD Metal1 rail, `make peak`) | 81.4% at the workload; at sustained power not measured, on release 1.1's first grid, which fails at 112.9% | worst 40.1% of the bar (VSS Metal1 rail); 45.0% and 36.2% at 1.25 times the fast and slow corners' own power; 71.8% at 1.25 times the fast corner's sustained 105.63 mW | worst 59.1% of the bar (VDD Metal1 rail); 66.0% and 53.4% at 1.25 times the fast and slow corners' own power; 93.5% at 1.25 times the fast corner's sustained power (`make cp-peak`) |
 | DRC, LVS | clean | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 (default draw, run 15); 29 of 30, 17 of 20 (`--seed 2`), 27 of 30, 17 of 20 (`--seed 1`), 30 of 30, 18 of 20 (`--seed 3`) on `ba9a6af` with run `bist_faults` | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 (default draw); 29 of 30, 17 of 20 (`--seed 2`), 27 of 30, 17 of 20 (`--seed 1`), 30 of 30, 18 of 20 (`--seed 3`) on `ba9a6af` with run `bist_faults` | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) |
 | Coverage | 90% lines and branches | 99.3% lines, 98.8% branches | 99.3% lines (992 of 999), 98.8% branches (414 of 419) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) |
-| Power at the workload, typical corner | release 2.0 at most 80.0 mW | 87.8 mW | 87.81 mW | 62.36 mW (`power_mw`), 1.236 times at the fast corner, 0.806 times at the slow corner | 60.87 mW (`power_mw`, goal 80.0 mW), 1.236 times at the fast corner, 0.807 times at the slow corner; 83.80 mW at sustained 100 Msps |
+| Power at the workload, typical corner | release 2.0 at most 80.0 mW | 88.29 mW; 107.54 mW at sustained 100 Msps | 87.81 mW | 62.36 mW (`power_mw`), 1.236 times at the fast corner, 0.806 times at the slow corner | 60.87 mW (`power_mw`, goal 80.0 mW), 1.236 times at the fast corner, 0.807 times at the slow corner; 83.80 mW at sustained 100 Msps |
 
-The fast corner's power is 1.240 times the typical figure, under the factor of
-1.25 that the IR drop and current density bars allow for, and the slow
-corner's is 0.80 times (runs/power_corners.rst, doc/integration.rst).
+The IR drop and current density bars are judged at 1.25 times the fast
+corner's power at sustained 100 Msps, the highest case measured (integration
+notes, section Power and supply grid); sign-off's own `ir` check also judges
+the drop at the workload's average against 1.6%.
 
 ## Building and testing
 
@@ -225,7 +226,7 @@ Closed in this round:
   history channel, which now has 24 rows), and its post-route ECO now sizes
   for slew and gives the reset synchronizers a delay cell for removal in scan
   shift. Run 29's release 1.1: `SIGNOFF PASS meilen_bd: 29 passed` with its
-  record written, own checks 11 run so far, all passed, and 73.9% of the current bar at 1.25 times the fast sustained power on run 29's layout before the ECO changes (`make peak` on the final layout still running).
+  record written, own checks 13 of 13, and 73.9% of the current bar at 1.25 times the fast sustained power of 133.78 mW (`make peak`).
 - `make grid-trial` solves a grid on any database as sign-off does (pad
   feeds, the technology LEF's resistances, sign-off's instance power); with
   run 27's grid kept it gave sign-off's worst current and drop exactly.
