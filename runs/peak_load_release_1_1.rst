@@ -199,3 +199,68 @@ cells, 54.75% utilization, DRC 0 and LVS clean. The own clock-tree check read
 sinks, with the one known unloaded buffer, and the current density at 1.25
 times the workload's currents 55.5% (VDD) and 53.5% (VSS), with the drop
 0.83% and 0.73%.
+
+Its own checks then passed, 13 of 13, ``make peak`` among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 29)
+     - Typical
+     - Fast
+   * - Power over the saturated interval
+     - 107.54 mW (1.218 times the workload's 88.29 mW)
+     - 133.78 mW
+   * - Clock, registers, logic, SRAMs, pads
+     - 36.14, 32.69, 13.16, 6.87, 18.68 mW
+     - 45.39, 39.38, 16.05, 9.51, 23.45 mW
+   * - IR drop at that power (bar 1.6%)
+     - 0.79% (9.5 mV)
+     - 0.81% (10.8 mV)
+   * - IR drop at 1.25 times (bar 2%)
+     -
+     - 1.02% VDD, 0.89% VSS
+   * - Worst current at 1.25 times (bar 100%)
+     -
+     - 73.9%, VDD Metal1 at 346.26,774.90 (VSS 71.8%)
+
+::
+
+    worst strap: 73.9% of the bar on Metal1 at 346.26,774.90 to 360.50,774.90, 0.44 um wide
+    VDD drop at 1.25 times the current: 13.43 mV (1.02%)
+    worst strap: 71.8% of the bar on Metal1 at 352.67,778.68 to 360.32,778.68, 0.44 um wide
+    VSS drop at 1.25 times the current: 11.74 mV (0.89%)
+    CURRENT DENSITY PASSED
+    PEAK POWER PASSED
+
+The same figures came from the peak targets run by hand on run 29's layout
+before the ECO changes (107.55 mW, 133.79 mW, 73.9%). The worst items are now
+the Metal1 rails' ends between the core ring and the core's west edge at the
+correlator, as in releases 2.0 and 3.0. The pictures
+``runs/meilen_bd_peak_fast_current_VDD.png`` and ``_VSS.png`` show the
+currents, and ``runs/meilen_bd_peak_fast_ir_VDD.png`` and ``_VSS.png`` the
+drop, at 1.25 times the fast sustained power.
+
+Release 1.2 on the new layout
+-----------------------------
+
+``make eco-signoff`` on run 29's build first stopped in the ECO
+(``eco/skip_empty.tcl``)::
+
+    eco antenna violations: 1
+    [WARNING DPL-0005] Overlap check failed (1).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+On the new layout the ECO took its register onto scan chain 2 and needed six
+antenna diodes (one on release 1.1's first layout). The router also moved the
+wire of chain 2's output net ``net8559`` over the antenna rule, and the ECO's
+rounds checked only the nets that it had edited. A copy of the script that
+stopped before the placement check showed ``eco_skip_empty_antenna_0`` over
+``FILLER_eco_173_1918``: the filler placement had kept the cells it read at
+its last run and filled sites that the diode had taken since. ``fba239e``
+makes the rounds take every net that ``check_antennas`` names and removes fill
+wholly under a new cell (a trial then stopped on a fill_4 partly under the same
+diode); ``9815a2f`` runs ``check_placement``, which reads the database again,
+before the last filler placement. A trial of that script on run 29's final
+database, at 6 threads, ended with 7 diodes, no antenna or router violation
+and no fill under a new cell.

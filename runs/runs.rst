@@ -361,8 +361,8 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - not read
    * - :doc:`peak_load_release_1_1`, run 29 (clean checkout of ``ee23931``, channel of 24 rows; moved to ``edf3246``
        after detailed routing for the ECO and everything after it), release 1.1
-     - GDS; ``SIGNOFF PASS meilen_bd: 29 passed`` with the record written; own checks passed; 73.9% of the current bar
-       at the fast sustained power (before the ECO changes)
+     - GDS; ``SIGNOFF PASS meilen_bd: 29 passed`` with the record written; own checks 13 of 13; 73.9% of the current
+       bar at 1.25 times the fast sustained 133.78 mW
      - +0.197
      - 0
      - +0.046 (func), +0.038 (scan_shift)
