@@ -17,8 +17,9 @@ document) as an ECO on release 1.1's final layout, release 2.0 is release
 1.2's function laid out afresh for power, with 18 clock gates and a smaller
 clock tree, and release 3.0 is release 2.0 on a die 15% smaller, 1,916 x
 2,426 um, for a cheaper part with the same pinout, with 546 spare cells.
-All four are **signed off by the sign-off command**, and each meets the IR
-drop and current density bars at 1.25 times its power at sustained 100 Msps.
+Releases 1.1, 2.0 and 3.0 are **signed off by the sign-off command**, and
+each meets the IR drop and current density bars at 1.25 times its power at
+sustained 100 Msps. Release 1.2 was signed off on release 1.1's first layout, whose grid fails the current bar at sustained 100 Msps; its ECO on the new layout is being rebuilt (see Open), and until then it is not called signed off.
 For release 3.0, `signoff run signoff/meilen_bd_compact.toml --release` on
 run 26's build gave `SIGNOFF PASS meilen_bd-compact: 30 passed` (record 19 of
 19) at 4,648,216 um2 of die against the goal of 4,650,000 um2 and 60.87 mW
@@ -31,7 +32,7 @@ grid failed the current bar at sustained 100 Msps (112.9% on a VSS Metal1
 rail, run 27): the vertical straps now stand 54.57 um apart instead of
 75.6 um, the sample history channel is 24 rows high, and the post-route ECO
 sizes for slew and delays the reset synchronizers' resets for removal in scan
-shift (runs/peak_load_release_1_1.rst). Their build of record is run 29,
+shift (runs/peak_load_release_1_1.rst). Release 1.1's build of record is run 29,
 commit `edf3246`: `make signoff` gave `SIGNOFF PASS meilen_bd: 29 passed` with its record written to `runs/signoff.csv`, and its own checks passed, 13 of 13 (pin list, scan shift on 8 chains, BIST and four-state reset on the netlist, clock tree, macro pins, current density, latency, floorplan, views, `make peak`, checkout unchanged). At sustained 100 Msps release 1.1 draws 107.54 mW typical and 133.78 mW fast, and at 1.25 times the fast figure its worst current is 73.9% of the bar and its drop 1.02% (runs/peak_load_release_1_1.rst).
 
 Run 29 built the flow to detailed routing in a clean checkout of `ee23931`,
@@ -42,7 +43,8 @@ that make kept the grid and the stages after it, and the ECO, the GDS, the
 sign-off runs and the own checks ran there, with `FLOW_THREADS` of 8 for
 release 1.1 and 6 for release 1.2. Run 30, a clean checkout of `576d59f` at
 8 threads, gave the same routed database (sha1 `0ec6434d`) and was stopped
-before its ECO. Later commits change documents, records and pictures only.
+before its ECO. Later commits change release 1.2's ECO script, documents,
+records and pictures.
 
 Run 26 built all four releases from one clean checkout of commit `62ee192`
 (runs/release_3_0.rst); its releases 2.0 and 3.0 are those of record, and its
@@ -58,7 +60,7 @@ runs/eco_skip_empty.rst). Release 2.0 was first signed off on run 20's build
 checkout, and was rebuilt from one commit with the same figures in runs 23
 and 26.
 
-The figures below come from run 29 for releases 1.1 and 1.2, from run 20 for
+The figures below come from run 29 for release 1.1, from run 15 for release 1.2 (on release 1.1's first layout), from run 20 for
 release 2.0 (runs 23 and 26 gave the same) and from run 26 (commit `62ee192`)
 for release 3.0, unless a row says otherwise.
 
