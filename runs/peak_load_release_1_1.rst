@@ -241,6 +241,18 @@ correlator, as in releases 2.0 and 3.0. The pictures
 currents, and ``runs/meilen_bd_peak_fast_ir_VDD.png`` and ``_VSS.png`` the
 drop, at 1.25 times the fast sustained power.
 
+Release run of release 1.1
+--------------------------
+
+``signoff run signoff/meilen_bd.toml -j 4 --release`` on run 29's build, in a
+second checkout at ``22be083`` (which holds the record rows that run 29
+wrote), from 18:40 to 19:16 UTC, ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS meilen_bd: 30 passed; not applicable: lock, frozen, levels, faults
+
+Release 1.1 is therefore commit ``edf3246`` with the layout of run 29.
+
 Release 1.2 on the new layout
 -----------------------------
 

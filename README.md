@@ -279,7 +279,11 @@ Open:
 
 Releases:
 
-- Release 1.1 is commit `edf3246` with the layout of run 29. Its sign-off run wrote the record (`SIGNOFF PASS meilen_bd: 29 passed`); `signoff run --release` on its build has not yet run.
+- Release 1.1 is commit `edf3246` with the layout of run 29. Its sign-off run
+  wrote the record (`SIGNOFF PASS meilen_bd: 29 passed`), and `signoff run
+  signoff/meilen_bd.toml --release` on run 29's build, in a second checkout
+  at `22be083` (the record rows), gave `SIGNOFF PASS meilen_bd: 30 passed`
+  (record 19 of 19).
   It has no `skip_empty` bit. Its first layout (commit `f00f64d`, run 14,
   runs/release_1_1.rst) is replaced, since it fails the current bar at
   sustained 100 Msps.
