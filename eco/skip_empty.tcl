@@ -187,12 +187,19 @@ proc hook {cell pin net} {
 }
 
 # A signal that release 1.1 buffers has one net for each group of its loads. A new load joins the copy with a pin
-# nearest to it, so that it adds no long branch to a net that was routed for other loads.
+# nearest to it, so that it adds no long branch to a net that was routed for other loads, among the copies that drive
+# fewer than the kit's fanout limit of 8 loads.
 proc local_copy {name x y} {
   set best {}
   set nets [list [net $name]]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     set candidate [lindex $nets $index]
+    set loads 0
+    foreach iterm [$candidate getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
     foreach iterm [$candidate getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
@@ -205,6 +212,9 @@ proc local_copy {name x y} {
         }
         continue
       }
+      if {$loads >= 8} {
+        continue
+      }
       lassign [$inst getLocation] px py
       set distance [expr {abs($px - $x) + abs($py - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
@@ -213,7 +223,7 @@ proc local_copy {name x y} {
     }
   }
   if {$best eq ""} {
-    error "eco: $name has no load to join"
+    error "eco: no copy of $name has room for another load"
   }
   return [lindex $best 1]
 }
@@ -283,40 +293,6 @@ hook $cell A1 [signal $cell {u_core/req_data\[2\]}]
 hook $cell S $ctrl_write
 hook $cell X $next
 
-# The register takes the least loaded clock leaf among the registers within 40 um of the read data register, and that
-# register's reset.
-set reach [ord::microns_to_dbu 40]
-set choice {}
-foreach candidate [$block getInsts] {
-  if {![[$candidate getMaster] isSequential] || [$candidate findITerm CLK] eq "NULL"} {
-    continue
-  }
-  lassign [$candidate getLocation] x y
-  set distance [expr {abs($x - $read_x) + abs($y - $read_y)}]
-  set leaf [[$candidate findITerm CLK] getNet]
-  if {$distance > $reach || $leaf eq "NULL" || [$candidate findITerm RESET_B] eq "NULL"} {
-    continue
-  }
-  set load [llength [$leaf getITerms]]
-  if {$choice eq "" || $load < [lindex $choice 0] || ($load == [lindex $choice 0] && $distance < [lindex $choice 1])} {
-    set choice [list $load $distance [$candidate getName]]
-  }
-}
-set neighbour [lindex $choice 2]
-lassign [location $neighbour] register_x register_y
-set register [add_cell sg13g2_sdfrbpq_1 u_core/u_regs/skip_empty\$_DFFE_PN0P_ $register_x $register_y]
-set clock [pin_net $neighbour CLK]
-set reset [pin_net $neighbour RESET_B]
-hook $register D $next
-hook $register CLK $clock
-hook $register RESET_B $reset
-hook $register Q $skip
-puts "eco: skip_empty register beside $neighbour, on [$clock getName] ([llength [$clock getITerms]] pins) and [$reset getName]"
-
-# scan chain
-# The register is a scan flop and goes into the chain just ahead of its neighbour, whose scan input it now drives,
-# so that every flop stays on a chain. That chain grows by one, and the chain table of release 1.1's scan step is
-# printed again with it, for the scan shift test.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -326,8 +302,8 @@ proc driver_of {net} {
   return ""
 }
 
-# The scan enable tree is buffered to the kit's fanout limit of 8, so the register takes the nearest copy that has
-# room for one more load.
+# The reset and scan enable trees are buffered to the kit's fanout limit of 8, so the register takes the nearest copy
+# of each that has room for one more load.
 proc root_of {net} {
   while {1} {
     set driver [driver_of $net]
@@ -371,6 +347,40 @@ proc copy_with_room {net cell} {
   return [lindex $best 1]
 }
 
+# The register takes the least loaded clock leaf among the registers within 40 um of the read data register, and a
+# copy with room of that register's reset.
+set reach [ord::microns_to_dbu 40]
+set choice {}
+foreach candidate [$block getInsts] {
+  if {![[$candidate getMaster] isSequential] || [$candidate findITerm CLK] eq "NULL"} {
+    continue
+  }
+  lassign [$candidate getLocation] x y
+  set distance [expr {abs($x - $read_x) + abs($y - $read_y)}]
+  set leaf [[$candidate findITerm CLK] getNet]
+  if {$distance > $reach || $leaf eq "NULL" || [$candidate findITerm RESET_B] eq "NULL"} {
+    continue
+  }
+  set load [llength [$leaf getITerms]]
+  if {$choice eq "" || $load < [lindex $choice 0] || ($load == [lindex $choice 0] && $distance < [lindex $choice 1])} {
+    set choice [list $load $distance [$candidate getName]]
+  }
+}
+set neighbour [lindex $choice 2]
+lassign [location $neighbour] register_x register_y
+set register [add_cell sg13g2_sdfrbpq_1 u_core/u_regs/skip_empty\$_DFFE_PN0P_ $register_x $register_y]
+set clock [pin_net $neighbour CLK]
+hook $register D $next
+hook $register CLK $clock
+set reset [copy_with_room [pin_net $neighbour RESET_B] $register]
+hook $register RESET_B $reset
+hook $register Q $skip
+puts "eco: skip_empty register beside $neighbour, on [$clock getName] ([llength [$clock getITerms]] pins) and [$reset getName]"
+
+# scan chain
+# The register is a scan flop and goes into the chain just ahead of its neighbour, whose scan input it now drives,
+# so that every flop stays on a chain. That chain grows by one, and the chain table of release 1.1's scan step is
+# printed again with it, for the scan shift test.
 proc chain_of {inst} {
   set pin [$inst findITerm SCD]
   for {set steps 0} {$steps < 10000} {incr steps} {
