@@ -54,16 +54,16 @@ meilen_bd-skip_empty,bench_report_cycles_per_descriptor,16
 meilen_bd-skip_empty,bench_sample_overruns,0
 meilen_bd-skip_empty,bench_saturated_from_ns,16777
 meilen_bd-skip_empty,bench_saturated_to_ns,78225
-meilen_bd-skip_empty,cell_area_um2,794858
+meilen_bd-skip_empty,cell_area_um2,795242
 meilen_bd-skip_empty,core_area_um2,2.56196e+06
 meilen_bd-skip_empty,die_area_um2,5.47778e+06
-meilen_bd-skip_empty,excepted_endpoints,1212
+meilen_bd-skip_empty,excepted_endpoints,1216
 meilen_bd-skip_empty,exceptions,17
-meilen_bd-skip_empty,hold_slack_ns,0.016163
+meilen_bd-skip_empty,hold_slack_ns,0.037781
 meilen_bd-skip_empty,max_delays_ns,17.272
 meilen_bd-skip_empty,period_ns,7.272
-meilen_bd-skip_empty,power_mw,87.8136
-meilen_bd-skip_empty,setup_slack_ns,0.205415
+meilen_bd-skip_empty,power_mw,88.3011
+meilen_bd-skip_empty,setup_slack_ns,0.156633
 meilen_bd-skip_empty,synth_cells,46206
-meilen_bd-skip_empty,timed_endpoints,52929
-meilen_bd-skip_empty,wire_length_um,2.24103e+06
+meilen_bd-skip_empty,timed_endpoints,52931
+meilen_bd-skip_empty,wire_length_um,2.20212e+06
