@@ -454,6 +454,7 @@ Where that test or run does not exist yet, the last column says so.
      - ``make peak`` and ``make eco-peak`` (in ``make signoff`` and ``make
        eco-signoff``). Release 1.1's first layout (run 27) drew 133.23 mW
        and failed at 112.9% of the current bar; with vertical straps 54.57 um
-       apart and a wider sample history channel, run 29's layout passes at
-       73.9% (record Releases 1.1 and 1.2 at sustained 100 Msps); release
-       1.2 on it is not yet built.
+       apart and a wider sample history channel, release 1.1's layout
+       (runs 29 and 31) passes at 73.9%, and release 1.2's ECO on it (run
+       31) at 73.9% with 133.79 mW (record Releases 1.1 and 1.2 at
+       sustained 100 Msps).

@@ -244,7 +244,7 @@ Every input, clocks included, is timed with a transition of 1.0 ns at its pin.
 Skew between a forwarded clock and its data on the board is part of the port
 delays below, not of the clock. Inside the die, the core clock tree was built
 for an insertion delay of 3.5 ns and a skew of 0.6 ns. On release 1.1's final layout
-(run 29), with sign-off's parasitics, the insertion delay from the ``clk``
+(run 31), with sign-off's parasitics, the insertion delay from the ``clk``
 pin is 3.330 ns and the skew 0.468 ns at the slow corner. Sign-off's mean
 arrival of the core clock at its registers is 3.02 ns (slow), 1.90 ns
 (typical) and 1.30 ns (fast).
@@ -389,7 +389,7 @@ the 8.0 ns that the timing guarantees. In scan shift the ``rpt_clk`` pin
 carries ``clk``, and the sample and SPI clock pins are not used, since the
 test clock muxes select ``clk``.
 
-In release 1.1's sign-off (run 29) every port path met its timing in every mode and corner, with a port skew of 0.88 ns in scan shift against 1.2 ns.
+In release 1.1's sign-off (run 31) every port path met its timing in every mode and corner, with a port skew of 0.88 ns in scan shift against 1.2 ns.
 
 Power and supply grid
 ---------------------
@@ -411,7 +411,7 @@ at 1.25 times that power (``make peak``, ``make eco-peak``, ``make
 lp-peak-fast``, ``make cp-peak``). Sign-off's own ``ir`` check judges the drop
 at the workload run's average power against 1.6% as well.
 
-Release 1.1's figures come from run 29 (sign-off and ``make peak``):
+Release 1.1's figures come from run 31 (sign-off and ``make peak``):
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +433,10 @@ Release 1.1's figures come from run 29 (sign-off and ``make peak``):
      - 0.81% (10.8 mV); at 1.25 times 1.02% (VDD), 0.89% (VSS)
      - 73.9% (VDD Metal1 between the ring and the core's west edge; VSS 71.8%)
 
-Release 1.2 on that layout has not been built yet (README, Open). Release 1.1's
+Release 1.2's ECO on that layout (run 31) gives the same figures within
+0.01 mW: 88.30 mW at the workload and 107.55 mW and 133.79 mW at sustained
+100 Msps, with the same worst items, 73.9% (VDD) and 71.8% (VSS) of the bar
+and a drop of 1.02% and 0.89% at 1.25 times. Release 1.1's
 first layout, with vertical straps 75.6 um apart (run 14, rebuilt in run 27),
 put a VSS Metal1 rail at 112.9% of the bar at its fast sustained 133.23 mW;
 the straps now stand 54.57 um apart (specification, section Power grid;
@@ -530,7 +533,7 @@ and no capture pattern exists, so only shift is part of the test procedure
 below.
 
 The chain figures below come from the gate-level scan shift test on the
-final netlist of run 29, with 5,091 scan flip-flops and 10 lockup latches.
+final netlist of run 31, with 5,091 scan flip-flops and 10 lockup latches.
 
 .. list-table::
    :header-rows: 1
@@ -591,13 +594,13 @@ final netlist of run 29, with 5,091 scan flip-flops and 10 lockup latches.
      - 635
 
 In release 1.2 the ``CTRL.skip_empty`` register is a scan flip-flop stitched
-into the chain of the register beside it: chain 2 on run 29's layout, which
+into the chain of the register beside it: chain 2 on run 31's layout, which
 then has 636 flip-flops and 636 shift cycles, with 5,092 scan flip-flops in
 all. The other chains are unchanged.
 
 The tester's inputs are timed against the ``clk`` pin with no minimum delay,
 while the tree clocks the registers 1.3 to 3 ns later. Delay cells behind the
-tester input pads cover that hold. Release 1.1's sign-off (run 29) met scan shift hold at every corner, with 0.038 ns at the fast corner, and the gate-level shift test passed on all eight chains.
+tester input pads cover that hold. Release 1.1's sign-off (run 31) met scan shift hold at every corner, with 0.038 ns at the fast corner, and the gate-level shift test passed on all eight chains.
 
 Memory BIST
 -----------
@@ -722,7 +725,7 @@ Release 2.0 has release 1.2's pins, registers, function and test procedures.
 Its clock tree is built from ``sg13g2_buf_8`` without dummy loads, and 18
 clock gates stop the clocks of register groups that load rarely. A host sees
 no difference at the pins. Sign-off puts its power at the workload at
-62.36 mW at the typical corner, against release 1.2's 87.81 mW
+62.36 mW at the typical corner, against release 1.2's 87.81 mW on release 1.1's first layout
 (run 20, runs/release_2_0.rst).
 
 Clock gates
@@ -766,7 +769,7 @@ Power
 ~~~~~
 
 Sign-off's power of release 2.0 at the workload, typical corner, is 62.36 mW
-(run 20), against release 1.2's 87.81 mW. The tree builder's buffers take
+(run 20), against release 1.2's 87.81 mW on release 1.1's first layout (88.30 mW on the present one, run 31). The tree builder's buffers take
 14.03 mW (31.42 before) and the register clock pins 17.75 mW (25.58 before).
 Pads (14.46 mW) and SRAMs (2.08 mW) are unchanged. The record
 runs/power_release_2_0.rst splits both releases by group and by unit.
@@ -959,9 +962,8 @@ released has a pitch of 68.73 um (runs/release_3_0.rst).
 Open items
 ----------
 
-Release 1.1's build of record, run 29, passed every check of the sign-off
-command and every own check on its layout, the sustained power included.
-Still open:
+Release 1.1's build of record, run 31, and release 1.2's ECO on its layout
+passed every check of the sign-off command and every own check on their
+layouts, the sustained power included. Still open:
 
 - No ATPG has been run and no capture pattern exists.
-- Release 1.2 on release 1.1's present layout: see the README.

@@ -191,7 +191,8 @@ Release 1.2 layout
 
 The own checks run on the ECO's layout with the same scripts, in work folders
 of their own. Two inputs differ. The scan shift test reads the chain table
-that the ECO prints, in which chain 1 has the new register. The floorplan
+that the ECO prints, in which the new register's chain is one flip-flop
+longer. The floorplan
 check reads the correlator fence from release 1.1's placed database
 (``FLOORPLAN_REGION_ODB``), because the flow drops the fence after placement
 and a routed database has none.

@@ -594,7 +594,7 @@ afresh for lower power. Its sources are release 1.2's copy with one more patch
 (``power/low_power.patch``), which changes RTL files and the design's file
 list only and is applied by ``make lp-src``. The goal is sign-off's
 ``power_mw`` at the workload of at most 80.0 mW at the typical corner, against
-release 1.2's 87.81 mW. Every other target holds as for release 1.1, on the
+release 1.2's 87.81 mW on release 1.1's first layout. Every other target holds as for release 1.1, on the
 same outline, pad ring, pin order and 8 scan chains, with the macro channels
 of 18 rows and the grid of release 1.1's first layout.
 

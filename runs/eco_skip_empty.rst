@@ -146,8 +146,10 @@ The ECO took the same decisions as the fourth trial, on the same cells::
    * - nand3b, and2, antenna diode
      - 822 to 825, 2438 to 2446, beside ``empty_q``
 
-The pictures ``runs/skip_empty/meilen_bd_skip_empty_region_*.png`` show each
-group with the pins that it joins (``make eco-image``). The nets that lost
+On run 15's layout ``make eco-image`` drew each group with the pins that it
+joins; the pictures ``runs/skip_empty/meilen_bd_skip_empty_region_*.png``
+now come from release 1.2 on release 1.1's new layout (run 31, record
+Releases 1.1 and 1.2 at sustained 100 Msps). The nets that lost
 their wires and were routed again are the new ones and ``close_dropped``,
 the drain's copy of ``close`` (``u_core/u_drain/net12743``), ``req_addr[0:6]``,
 ``req_data[2]``, ``req_write``, ``req_sync``, ``req_seen_q``, the clock leaf

@@ -251,7 +251,34 @@ wrote), from 18:40 to 19:16 UTC, ended::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS meilen_bd: 30 passed; not applicable: lock, frozen, levels, faults
 
-Release 1.1 is therefore commit ``edf3246`` with the layout of run 29.
+Run 31, release 1.1 from one clean checkout
+-------------------------------------------
+
+Run 31 is one ``make signoff`` in a clean checkout of ``71760b0`` with
+``build/`` linked to an empty folder, ``FLOW_THREADS=8 SIGNOFF_THREADS=8
+SIGNOFF_RECORD=--record``, from 20:25 to 22:36 UTC (47 min to the routed
+database, 2 h 11 min in all). Its routed database is run 29's (sha1
+``0ec6434d``), its ECO ended after one round at the same slack (+0.197 ns
+slow setup, +0.046 ns fast hold), and sign-off gave::
+
+    SIGNOFF PASS meilen_bd: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+with the record rows of release 1.1 the same as run 29's, byte for byte. Its
+own checks passed 13 of 13 with run 29's figures: clock tree 3.330 ns and
+0.468 ns at the slow corner over 4,744 sinks, current density at the workload
+55.5% and 53.5%, and ``make peak`` 107.54 mW typical, 133.78 mW fast, 73.9%
+(VDD) and 71.8% (VSS) of the bar with a drop of 1.02% and 0.89% at 1.25
+times. Its drop and current pictures equal the committed ones pixel for
+pixel (ImageMagick ``compare -metric AE`` gave 0).
+
+``signoff run signoff/meilen_bd.toml -j 4 --release --out
+build/signoff/release_1_1`` on run 31's build, in a second checkout at
+``44bb500``, from 22:36 to 23:06 UTC, ended::
+
+    SIGNOFF PASS meilen_bd: 30 passed; not applicable: lock, frozen, levels, faults
+
+Release 1.1 is therefore commit ``71760b0`` with the layout of run 31, the
+same layout as run 29's.
 
 Release 1.2 on the new layout
 -----------------------------
@@ -276,3 +303,86 @@ diode); ``9815a2f`` runs ``check_placement``, which reads the database again,
 before the last filler placement. A trial of that script on run 29's final
 database, at 6 threads, ended with 7 diodes, no antenna or router violation
 and no fill under a new cell.
+
+Release 1.2 on run 31's layout
+------------------------------
+
+``make eco-signoff`` in run 31's checkout at ``71760b0``
+(``FLOW_THREADS=6 SIGNOFF_THREADS=7 SIGNOFF_RECORD=--record``, started
+beside release 1.1's own checks) found release 1.1's stages up to date and
+ran the ECO clean (7 antenna diodes, no antenna or router violation, no fill
+under a new cell). Its sign-off failed one check::
+
+    FAIL  electrical   19 of 28 items passed
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_core/u_regs/place9825/X 9 (at most 8)
+
+with the same pin in every mode and corner. The register had taken the reset
+net of its neighbour ``rd_data[5]``, whose buffer already drove 8 loads; on
+release 1.1's first layout the neighbour's reset copy had room. ``44bb500``
+gives the register the nearest copy of that reset with fewer than 8 loads,
+as the scan enable already did, and lets every new load join only a copy
+under the limit. The own checks of that attempt were stopped.
+
+The checkout was moved to ``44bb500`` and ``make eco-signoff`` run again
+(``FLOW_THREADS=6 SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record``, 22:37 to
+00:20 UTC). The ECO took ``u_core/u_regs/net9238`` for the reset, put the
+register on scan chain 2 (636 flip-flops), added 12 logic cells, one repair
+buffer and 7 antenna diodes, and ended with no antenna or router violation.
+Sign-off::
+
+    PASS  electrical   28 of 28 items passed
+    PASS  frozen       6 of 6 items passed
+    SIGNOFF PASS meilen_bd-skip_empty: 30 passed; not applicable: lock, levels, faults, record
+
+with 13 cells added, none moved, removed or resized, and 70 nets rerouted;
+setup +0.157 ns (func, slow), +0.232 ns (mbist, slow), +5.14 ns (scan shift),
+hold +0.047 ns (func, fast) and +0.038 ns (scan shift, fast), power 88.30 mW,
+IR drop 0.67%, clock slew 48 ps, port skew 0.88 ns, 54,077 placed cells and
+54.76% utilization, DRC 0 and LVS clean, mutants 28 of 30 and 18 of 20,
+coverage 99.3% of lines and 98.8% of branches. The worst setup path is
+release 1.1's, ``u_core/u_mbist/state_q[0]`` to ``u_core/u_est/record[31]``,
+40 ps worse than on release 1.1: the ``sg13g2_nand3b_1`` ahead of the
+endpoint drives 115.4 fF against 112.0 fF after the ECO's detailed route,
+and its delay grows from 1.879 ns to 1.914 ns. The worst paths through the
+new cells have +0.413 ns of setup and +0.276 ns of hold (``make
+eco-paths``).
+
+Its own checks passed, 15 of 15: clock tree 3.329 ns and 0.469 ns at the
+slow corner over 4,745 sinks, current density at the workload 55.5% (VDD)
+and 53.5% (VSS), latency 7 core cycles, and ``make eco-peak``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 31, release 1.2)
+     - Typical
+     - Fast
+   * - Power over the saturated interval
+     - 107.55 mW (1.218 times the workload's 88.30 mW)
+     - 133.79 mW
+   * - IR drop at that power
+     - 0.79% (9.51 mV)
+     - 0.81% (10.75 mV)
+   * - IR drop at 1.25 times (bar 2%)
+     -
+     - 1.02% VDD, 0.89% VSS
+   * - Worst current at 1.25 times (bar 100%)
+     -
+     - 73.9%, VDD Metal1 at 346.26,774.90 (VSS 71.8%)
+
+The ECO's 13 cells add 0.01 mW at the sustained power and leave the worst
+items where release 1.1 has them. The pictures in ``runs/skip_empty/`` come
+from this build: the new cells and the pins that they join
+(``meilen_bd_skip_empty_region_0.png`` to ``_7.png``, ``make eco-image``),
+and the drop and current at the workload and, as
+``meilen_bd_peak_fast_*.png``, at 1.25 times the fast sustained power.
+
+``signoff run signoff/meilen_bd_skip_empty.toml -j 4 --release --out
+build/signoff/release_1_2`` on that build, in the second checkout at
+``50649d6`` (which holds the record rows that the sign-off run wrote), from
+23:56 to 00:31 UTC, ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS meilen_bd-skip_empty: 31 passed; not applicable: lock, levels, faults
+
+Release 1.2 is therefore commit ``44bb500`` with the ECO layout of run 31.

@@ -1,9 +1,11 @@
 Release 1.1
 ===========
 
-Release 1.1 is the layout of run 14 (:doc:`closing_runs`), built by one
-``make signoff`` from a clean checkout of commit ``f00f64d``. On the same
-build, after its ``make signoff``, the release run was::
+Release 1.1's first layout was that of run 14 (:doc:`closing_runs`), built
+by one ``make signoff`` from a clean checkout of commit ``f00f64d``. It is
+replaced by the layout of run 31, since its grid fails the current bar at
+sustained 100 Msps (:doc:`peak_load_release_1_1`). On run 14's build, after
+its ``make signoff``, the release run was::
 
    signoff run signoff/meilen_bd.toml -j 8 -D results=build/flow/results/ihp-sg13g2/meilen_bd/eco \
        -D synthesis=build/flow/results/ihp-sg13g2/meilen_bd/base --out build/signoff/release --release

@@ -1,10 +1,13 @@
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1 with ``CTRL.skip_empty``, the ECO layout of run 15
-(:doc:`eco_skip_empty`), built by ``make eco-signoff`` at commit ``bd88cc3``
-in the checkout where run 15 had rebuilt release 1.1. On that build, after
-the ECO's sign-off run and own checks, the release run was::
+Release 1.2 is release 1.1 with ``CTRL.skip_empty``. Its first layout was
+the ECO layout of run 15 (:doc:`eco_skip_empty`), built by ``make
+eco-signoff`` at commit ``bd88cc3`` in the checkout where run 15 had rebuilt
+release 1.1. It is replaced by the ECO on release 1.1's new layout, run 31
+(:doc:`peak_load_release_1_1`), since release 1.1's first grid fails the
+current bar at sustained 100 Msps. On run 15's build, after the ECO's
+sign-off run and own checks, the release run was::
 
    signoff run signoff/meilen_bd_skip_empty.toml -j 6 --out build/signoff/release_1_2 --release
 

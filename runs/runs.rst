@@ -377,3 +377,30 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - 0
      - not run
      - not read
+   * - :doc:`peak_load_release_1_1`, run 31 (clean checkout of ``71760b0``, 8 threads), release 1.1
+     - GDS; ``SIGNOFF PASS meilen_bd: 29 passed`` with the record written; own checks 13 of 13; routed database,
+       record rows and figures equal to run 29's; release run ``SIGNOFF PASS meilen_bd: 30 passed``
+     - +0.197
+     - 0
+     - +0.046 (func), +0.038 (scan_shift)
+     - 0
+     - 0
+     - 794,988 (routed)
+   * - :doc:`peak_load_release_1_1`, run 31, release 1.2 (ECO at ``71760b0``, 6 threads)
+     - GDS; sign-off failed electrical on one pin's fanout (``u_core/u_regs/place9825/X``, 9 against 8); own checks
+       stopped
+     - +0.157
+     - 0
+     - +0.038 (worst; the modes' figures were not kept)
+     - 0
+     - 0
+     - 795,242 (routed)
+   * - :doc:`peak_load_release_1_1`, run 31, release 1.2 (ECO at ``44bb500``, 6 threads)
+     - GDS; ``SIGNOFF PASS meilen_bd-skip_empty: 30 passed`` with the record written; own checks 15 of 15;
+       73.9% of the current bar at 1.25 times the fast sustained 133.79 mW
+     - +0.157
+     - 0
+     - +0.047 (func), +0.038 (scan_shift)
+     - 0
+     - 0
+     - 795,242 (routed)

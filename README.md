@@ -17,9 +17,9 @@ document) as an ECO on release 1.1's final layout, release 2.0 is release
 1.2's function laid out afresh for power, with 18 clock gates and a smaller
 clock tree, and release 3.0 is release 2.0 on a die 15% smaller, 1,916 x
 2,426 um, for a cheaper part with the same pinout, with 546 spare cells.
-Releases 1.1, 2.0 and 3.0 are **signed off by the sign-off command**, and
-each meets the IR drop and current density bars at 1.25 times its power at
-sustained 100 Msps. Release 1.2 was signed off on release 1.1's first layout, whose grid fails the current bar at sustained 100 Msps; its ECO on the new layout is being rebuilt (see Open), and until then it is not called signed off.
+All four releases are **signed off by the sign-off command**, and each meets
+the IR drop and current density bars at 1.25 times its power at sustained
+100 Msps.
 For release 3.0, `signoff run signoff/meilen_bd_compact.toml --release` on
 run 26's build gave `SIGNOFF PASS meilen_bd-compact: 30 passed` (record 19 of
 19) at 4,648,216 um2 of die against the goal of 4,650,000 um2 and 60.87 mW
@@ -32,19 +32,30 @@ grid failed the current bar at sustained 100 Msps (112.9% on a VSS Metal1
 rail, run 27): the vertical straps now stand 54.57 um apart instead of
 75.6 um, the sample history channel is 24 rows high, and the post-route ECO
 sizes for slew and delays the reset synchronizers' resets for removal in scan
-shift (runs/peak_load_release_1_1.rst). Release 1.1's build of record is run 29,
-commit `edf3246`: `make signoff` gave `SIGNOFF PASS meilen_bd: 29 passed` with its record written to `runs/signoff.csv`, and its own checks passed, 13 of 13 (pin list, scan shift on 8 chains, BIST and four-state reset on the netlist, clock tree, macro pins, current density, latency, floorplan, views, `make peak`, checkout unchanged). At sustained 100 Msps release 1.1 draws 107.54 mW typical and 133.78 mW fast, and at 1.25 times the fast figure its worst current is 73.9% of the bar and its drop 1.02% (runs/peak_load_release_1_1.rst).
+shift (runs/peak_load_release_1_1.rst). Release 1.1's build of record is run 31,
+one `make signoff` in a clean checkout of `71760b0` at 8 threads
+(`FLOW_THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_RECORD=--record`): `SIGNOFF PASS meilen_bd: 29 passed` with its record written to `runs/signoff.csv`, and its own checks passed, 13 of 13 (pin list, scan shift on 8 chains, BIST and four-state reset on the netlist, clock tree, macro pins, current density, latency, floorplan, views, `make peak`, checkout unchanged). At sustained 100 Msps release 1.1 draws 107.54 mW typical and 133.78 mW fast, and at 1.25 times the fast figure its worst current is 73.9% of the bar and its drop 1.02% (runs/peak_load_release_1_1.rst).
 
-Run 29 built the flow to detailed routing in a clean checkout of `ee23931`,
-whose flow inputs for release 1.1 are those of `edf3246` (the later commits
-add the two ECO steps and a grid setting that only grid trials read); its
-checkout was then moved to `edf3246`, with `flow/pdn.tcl`'s date set back so
-that make kept the grid and the stages after it, and the ECO, the GDS, the
-sign-off runs and the own checks ran there, with `FLOW_THREADS` of 8 for
-release 1.1 and 6 for release 1.2. Run 30, a clean checkout of `576d59f` at
-8 threads, gave the same routed database (sha1 `0ec6434d`) and was stopped
-before its ECO. Later commits change release 1.2's ECO script, documents,
-records and pictures.
+Run 29 had built the same layout in two steps in one checkout (the flow to
+detailed routing at `ee23931`, the rest at `edf3246`), and run 30, a clean
+checkout of `576d59f`, gave the same routed database. Run 31's routed
+database is the same again (sha1 `0ec6434d`), and its record rows and own
+checks' figures equal run 29's.
+
+Release 1.2's build of record is the ECO of run 31: the checkout was moved to
+`44bb500`, which changes only release 1.2's ECO script, and `make
+eco-signoff` at 6 threads (`FLOW_THREADS=6 SIGNOFF_THREADS=8
+SIGNOFF_RECORD=--record`) found release 1.1's stages and the ECO's
+synthesis (made in the same checkout at `71760b0`, with the same ECO
+sources) up to date, built the ECO layout, its GDS and chip, and gave `SIGNOFF PASS meilen_bd-skip_empty: 30
+passed` with its record written, and its own checks passed, 15 of 15 (the same as release 1.1's, with the worst paths through the new cells, their picture and `make eco-peak` in place of `make peak`). At
+sustained 100 Msps release 1.2 draws 107.55 mW typical and 133.79 mW
+fast, and at 1.25 times the fast figure its worst current is 73.9% of the
+bar and its drop 1.02% (runs/peak_load_release_1_1.rst). The first
+`make eco-signoff` at `71760b0` failed sign-off's electrical check on one
+pin: the new register had joined a reset buffer that then drove 9 loads
+against the kit's 8, which `44bb500` mends. The release run on that build
+gave `SIGNOFF PASS meilen_bd-skip_empty: 31 passed` (record 19 of 19).
 
 Run 26 built all four releases from one clean checkout of commit `62ee192`
 (runs/release_3_0.rst); its releases 2.0 and 3.0 are those of record, and its
@@ -60,7 +71,7 @@ runs/eco_skip_empty.rst). Release 2.0 was first signed off on run 20's build
 checkout, and was rebuilt from one commit with the same figures in runs 23
 and 26.
 
-The figures below come from run 29 for release 1.1, from run 15 for release 1.2 (on release 1.1's first layout), from run 20 for
+The figures below come from run 31 for releases 1.1 and 1.2, from run 20 for
 release 2.0 (runs 23 and 26 gave the same) and from run 26 (commit `62ee192`)
 for release 3.0, unless a row says otherwise.
 
@@ -72,25 +83,25 @@ The RTL is now locked, and release 1.2's RTL change lives only in
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (run 29, commit `edf3246`) | Release 1.2 (run 15, on release 1.1's first layout; not signed off at sustained power, see Open) | Release 2.0 (run 20, commit `8dcbb6d`) | Release 3.0 (run 26, commit `62ee192`) |
+| Target | Specification | Release 1.1 (run 31, commit `71760b0`) | Release 1.2 (run 31, commit `44bb500`) | Release 2.0 (run 20, commit `8dcbb6d`) | Release 3.0 (run 26, commit `62ee192`) |
 |---|---|---|---|---|---|
-| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.197 ns (func, slow), +0.218 ns (mbist, slow), +5.14 ns (scan_shift) | +0.205 ns (func, mbist, slow), +4.45 ns (scan_shift) | +0.063 ns (func, slow), +0.174 ns (mbist, slow), +6.14 ns (scan_shift) | +0.076 ns (func, slow), +0.242 ns (mbist, slow), +7.67 ns (scan_shift) |
-| Setup and hold, every mode and corner | met | worst hold +0.046 ns (func, fast), +0.038 ns (scan_shift, fast) | +0.055 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.045 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.084 ns (func, fast), +0.067 ns (scan_shift, fast) |
+| Core clock | 137.5 MHz (7.272 ns) | setup slack +0.197 ns (func, slow), +0.218 ns (mbist, slow), +5.14 ns (scan_shift) | +0.157 ns (func, slow), +0.232 ns (mbist, slow), +5.14 ns (scan_shift) | +0.063 ns (func, slow), +0.174 ns (mbist, slow), +6.14 ns (scan_shift) | +0.076 ns (func, slow), +0.242 ns (mbist, slow), +7.67 ns (scan_shift) |
+| Setup and hold, every mode and corner | met | worst hold +0.046 ns (func, fast), +0.038 ns (scan_shift, fast) | +0.047 ns (func, fast), +0.038 ns (scan_shift, fast) | +0.045 ns (func, fast), +0.016 ns (scan_shift, fast) | +0.084 ns (func, fast), +0.067 ns (scan_shift, fast) |
 | Throughput | one sample per core cycle, no FIFO overrun | `sample_overruns` 0 (bench run `workload`) | 0 | 0 | 0 |
 | Report rate | one descriptor per 16 core cycles | 16.00 (bench run `workload`) | 16.00 | 16.00 | 16.00 |
 | FIFO output to threshold decision | at most 11 core cycles | 7 (`make latency`) | 7, on the patched RTL | 7, on the gated RTL | 7, on the gated RTL |
-| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,057 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | 54,147 placed: 13 added by the ECO (12 logic cells and a buffer), one antenna diode and 10 fill cells | 43,693 cells after synthesis, 51,806 placed, with 45 clock gate copies | 43,693 cells after synthesis, 52,336 placed, with 546 spare cells |
-| Utilization, outline | 53%, die at most 5,478,000 um2 | 54.75% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | 54.74%, outline unchanged | 53.18%, outline unchanged | release 3.0: die at most 4,650,000 um2; 4,648,216 um2 (1,916 x 2,426 um), core 1,195.68 x 1,701.00 um, 67.3% utilization |
-| ECO part | at most 100 cells added, none moved or removed | | 13 added, 0 moved, 0 removed, 0 resized, 42 nets rerouted | |  |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.330 ns and 0.468 ns at the slow corner (0.170 ns and 0.132 ns of margin) (`make clock-tree`) | the same, with 4,745 sinks for 4,744 | 3.472 ns and 0.547 ns at the slow corner over 4,750 sinks, 2,143 of them behind gates (`make clock-tree` with the counters' gate nets read; run 20's check missed them and read 3.398 ns and 0.473 ns) | 3.156 ns and 0.531 ns at the slow corner over 4,750 sinks, 2,142 behind gates, every net with parasitics (`make clock-tree`) |
-| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.88 ns | met | met, port skew 0.87 ns | met, port skew 0.91 ns |
-| Clock slew | 150 ps at typical | 48 ps | met | 107 ps | 95 ps |
-| Static IR drop | 1.6% at the workload's power | 0.67% (8.0 mV) at 88.29 mW typical; 0.81% at the fast corner's sustained 133.78 mW, 1.02% at 1.25 times that (bar 2%) | 0.74% (8.9 mV) at 87.8 mW | 0.52% (6.2 mV) at 62.36 mW typical; 0.53% at the fast corner's 77.08 mW, 0.52% at the slow corner's 50.29 mW | 0.46% (5.5 mV) at 60.87 mW typical; 0.47% at the fast corner's 75.21 mW, 0.46% at the slow corner's 49.11 mW; 0.62% at the fast corner's sustained 104.05 mW |
-| Current density | under 70% of the DC limit at 1.25 times | worst 55.5% of that bar at the workload; 73.9% at 1.25 times the fast corner's sustained power (VDD Metal1 rail, `make peak`) | 81.4% at the workload; at sustained power not measured, on release 1.1's first grid, which fails at 112.9% | worst 40.1% of the bar (VSS Metal1 rail); 45.0% and 36.2% at 1.25 times the fast and slow corners' own power; 71.8% at 1.25 times the fast corner's sustained 105.63 mW | worst 59.1% of the bar (VDD Metal1 rail); 66.0% and 53.4% at 1.25 times the fast and slow corners' own power; 93.5% at 1.25 times the fast corner's sustained power (`make cp-peak`) |
+| Instances | about 32,000 (ceiling 64,000) | 46,379 cells after synthesis, 54,057 placed (with clock tree, repair, scan hold and tap cells); the plan's figure was low, see doc/specification.rst | 54,077 placed: 13 added by the ECO (12 logic cells and a buffer) and 7 antenna diodes | 43,693 cells after synthesis, 51,806 placed, with 45 clock gate copies | 43,693 cells after synthesis, 52,336 placed, with 546 spare cells |
+| Utilization, outline | 53%, die at most 5,478,000 um2 | 54.75% routed, core 1,227.84 x 2,086.56 um, die 1,948 x 2,812 um (5,477,776 um2) | 54.76%, outline unchanged | 53.18%, outline unchanged | release 3.0: die at most 4,650,000 um2; 4,648,216 um2 (1,916 x 2,426 um), core 1,195.68 x 1,701.00 um, 67.3% utilization |
+| ECO part | at most 100 cells added, none moved or removed | | 13 added, 0 moved, 0 removed, 0 resized, 70 nets rerouted | |  |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.330 ns and 0.468 ns at the slow corner (0.170 ns and 0.132 ns of margin) (`make clock-tree`) | 3.329 ns and 0.469 ns at the slow corner over 4,745 sinks | 3.472 ns and 0.547 ns at the slow corner over 4,750 sinks, 2,143 of them behind gates (`make clock-tree` with the counters' gate nets read; run 20's check missed them and read 3.398 ns and 0.473 ns) | 3.156 ns and 0.531 ns at the slow corner over 4,750 sinks, 2,142 behind gates, every net with parasitics (`make clock-tree`) |
+| Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.88 ns | met, port skew 0.88 ns | met, port skew 0.87 ns | met, port skew 0.91 ns |
+| Clock slew | 150 ps at typical | 48 ps | 48 ps | 107 ps | 95 ps |
+| Static IR drop | 1.6% at the workload's power | 0.67% (8.0 mV) at 88.29 mW typical; 0.81% at the fast corner's sustained 133.78 mW, 1.02% at 1.25 times that (bar 2%) | 0.67% (8.0 mV) at 88.30 mW typical; 0.81% at the fast corner's sustained 133.79 mW, 1.02% at 1.25 times that | 0.52% (6.2 mV) at 62.36 mW typical; 0.53% at the fast corner's 77.08 mW, 0.52% at the slow corner's 50.29 mW | 0.46% (5.5 mV) at 60.87 mW typical; 0.47% at the fast corner's 75.21 mW, 0.46% at the slow corner's 49.11 mW; 0.62% at the fast corner's sustained 104.05 mW |
+| Current density | under 70% of the DC limit at 1.25 times | worst 55.5% of that bar at the workload; 73.9% at 1.25 times the fast corner's sustained power (VDD Metal1 rail, `make peak`) | worst 55.5% of the bar at the workload; 73.9% at 1.25 times the fast corner's sustained power (VDD Metal1 rail, `make eco-peak`) | worst 40.1% of the bar (VSS Metal1 rail); 45.0% and 36.2% at 1.25 times the fast and slow corners' own power; 71.8% at 1.25 times the fast corner's sustained 105.63 mW | worst 59.1% of the bar (VDD Metal1 rail); 66.0% and 53.4% at 1.25 times the fast and slow corners' own power; 93.5% at 1.25 times the fast corner's sustained power (`make cp-peak`) |
 | DRC, LVS | clean | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 (default draw); 29 of 30, 17 of 20 (`--seed 2`), 27 of 30, 17 of 20 (`--seed 1`), 30 of 30, 18 of 20 (`--seed 3`) on `ba9a6af` with run `bist_faults` | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) |
 | Coverage | 90% lines and branches | 99.3% lines, 98.8% branches | 99.3% lines (992 of 999), 98.8% branches (414 of 419) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) |
-| Power at the workload, typical corner | release 2.0 at most 80.0 mW | 88.29 mW; 107.54 mW at sustained 100 Msps | 87.81 mW | 62.36 mW (`power_mw`), 1.236 times at the fast corner, 0.806 times at the slow corner | 60.87 mW (`power_mw`, goal 80.0 mW), 1.236 times at the fast corner, 0.807 times at the slow corner; 83.80 mW at sustained 100 Msps |
+| Power at the workload, typical corner | release 2.0 at most 80.0 mW | 88.29 mW; 107.54 mW at sustained 100 Msps | 88.30 mW; 107.55 mW at sustained 100 Msps | 62.36 mW (`power_mw`), 1.236 times at the fast corner, 0.806 times at the slow corner | 60.87 mW (`power_mw`, goal 80.0 mW), 1.236 times at the fast corner, 0.807 times at the slow corner; 83.80 mW at sustained 100 Msps |
 
 The IR drop and current density bars are judged at 1.25 times the fast
 corner's power at sustained 100 Msps, the highest case measured (integration
@@ -227,8 +238,19 @@ Closed in this round:
   straps 54.57 um apart (run 28 then overflowed global route in the sample
   history channel, which now has 24 rows), and its post-route ECO now sizes
   for slew and gives the reset synchronizers a delay cell for removal in scan
-  shift. Run 29's release 1.1: `SIGNOFF PASS meilen_bd: 29 passed` with its
-  record written, own checks 13 of 13, and 73.9% of the current bar at 1.25 times the fast sustained power of 133.78 mW (`make peak`).
+  shift. Run 31, one `make signoff` in a clean checkout of `71760b0`:
+  `SIGNOFF PASS meilen_bd: 29 passed` with its record written, own checks 13
+  of 13, and 73.9% of the current bar at 1.25 times the fast sustained power
+  of 133.78 mW (`make peak`), as run 29, built in two steps, had given.
+  Release 1.2's ECO on that layout (run 31, `44bb500`): `SIGNOFF PASS
+  meilen_bd-skip_empty: 30 passed` with its record written, own checks 15
+  of 15, and 73.9% of the current bar at 1.25 times its fast sustained
+  power of 133.79 mW (`make eco-peak`). On the new layout its ECO first
+  stopped twice (an antenna on chain 2's output net that the ECO's rounds
+  did not check, and fill placed over a new antenna diode) and then failed
+  sign-off on one pin's fanout (9 against 8, a reset buffer); the ECO script
+  now checks every net that `check_antennas` names, reads the placement
+  again before the last fill, and joins new loads only to copies with room.
 - `make grid-trial` solves a grid on any database as sign-off does (pad
   feeds, the technology LEF's resistances, sign-off's instance power); with
   run 27's grid kept it gave sign-off's worst current and drop exactly.
@@ -249,7 +271,6 @@ peak load (93.5% of the current bar), and release 2.0 at sustained 100 Msps
 
 Open:
 
-- Release 1.2 on release 1.1's new layout: its ECO failed twice on run 29's layout (an antenna on chain 2's output net that the ECO's rounds did not check, and fill placed over a new antenna diode); `eco/skip_empty.tcl` now checks every net and reads the placement again before the last fill, and a trial of it on run 29's final database ended clean. `make eco-signoff` on run 29's build has not yet run. Until it passes, release 1.2 is not signed off at the sustained power: its last layout (run 26) carries release 1.1's first grid, which failed the current bar at 112.9% (release 1.2 itself not measured).
 - Release 3.0's setup slack is +0.076 ns at the slow corner, on the drain's
   `hold_valid_q` (an `sdfrbpq_1` driving 208 fF) into `hold_q[18]`; the ECO's
   estimate was +0.242 ns and run 23's layout had +0.618 ns there. It meets
@@ -272,22 +293,25 @@ Open:
   which is a new sink of the clock tree. The fill removed under the new cells
   needs no entry, since the check does not count fill, and an entry for it
   fails as matching no change.
-- Release 1.1's new layout was built in two steps in one checkout (flow to
-  detailed routing at `ee23931`, the rest at `edf3246`); a clean checkout of
-  `576d59f` reproduced the routed database, and no clean checkout of
-  `edf3246` has run end to end.
-
 Releases:
 
-- Release 1.1 is commit `edf3246` with the layout of run 29. Its sign-off run
+- Release 1.1 is commit `71760b0` with the layout of run 31. Its sign-off run
   wrote the record (`SIGNOFF PASS meilen_bd: 29 passed`), and `signoff run
-  signoff/meilen_bd.toml --release` on run 29's build, in a second checkout
-  at `22be083` (the record rows), gave `SIGNOFF PASS meilen_bd: 30 passed`
-  (record 19 of 19).
+  signoff/meilen_bd.toml -j 4 --release` on run 31's build, in a second
+  checkout at `44bb500`, gave `SIGNOFF PASS meilen_bd: 30 passed` (record 19
+  of 19). The same release run on run 29's build, the same layout, had passed
+  too.
   It has no `skip_empty` bit. Its first layout (commit `f00f64d`, run 14,
   runs/release_1_1.rst) is replaced, since it fails the current bar at
   sustained 100 Msps.
-- Release 1.2: not signed off at sustained 100 Msps until its ECO is rebuilt on release 1.1's new layout (see Open). Its last signed-off build (commit `bd88cc3`, layouts of runs 15 to 26, runs/release_1_2.rst) stands on release 1.1's first layout.
+- Release 1.2 is commit `44bb500` with the ECO layout of run 31 on release
+  1.1's layout. Its sign-off run wrote the record (`SIGNOFF PASS
+  meilen_bd-skip_empty: 30 passed`), and `signoff run
+  signoff/meilen_bd_skip_empty.toml -j 4 --release` on that build, in a
+  second checkout at `50649d6` (the record rows), gave `SIGNOFF PASS meilen_bd-skip_empty: 31 passed`
+  (record 19 of 19).
+  Its first layout (commit `bd88cc3`, run 15, runs/release_1_2.rst) is
+  replaced with release 1.1's first layout.
 - Release 2.0 is commit `8dcbb6d` with the layout of run 20: `signoff run
   signoff/meilen_bd_low_power.toml --release` on that build gave `SIGNOFF
   PASS meilen_bd-low_power: 30 passed` (record 19 of 19), after a run of its
