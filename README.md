@@ -289,6 +289,10 @@ Open:
   no load in releases 1.1, 1.2 and 2.0, listed by their targets as a known
   exception; release 1.1's new layout has it too.
 - No ATPG and no capture pattern exist; only scan shift is tested.
+- Release 1.2's build came from one checkout at two commits: release 1.1's
+  stages and the ECO's synthesis at `71760b0`, and the ECO layout, GDS,
+  sign-off and own checks at `44bb500`, which changes only the ECO script.
+  No clean checkout of `44bb500` has run `make eco-signoff` end to end.
 - In release 1.2's `[frozen]` table the one `except` is the new register,
   which is a new sink of the clock tree. The fill removed under the new cells
   needs no entry, since the check does not count fill, and an entry for it
@@ -322,7 +326,6 @@ Releases:
   run of its own wrote the record (`0d8efd9`, runs/release_3_0.rst).
   The open items above go with the releases they name.
 
-CI: a clean clone of `7b2f319` ran `.ci/run` with an empty HOME at 4 threads
-and passed, `checks: 25 passed, 0 failed`, in 1,742 s (29 min), with run 29's
-sign-off running beside it. The commits after it change the release 1.2 ECO
-script, which CI does not run, documents, records and pictures.
+CI: a clean clone of `7d0c0d7` ran `.ci/run` with an empty HOME at its
+default 8 threads and passed, `checks: 25 passed, 0 failed`, in 2,196 s
+(37 min). The commit after it changes only this README.
