@@ -42,7 +42,7 @@ include scripts/checks.mk
 
 CI_TARGETS = checkout-status bench coverage mutants model-test own-tests own-tests-bad ci-flow flow-checks-bad current-density-bad \
 	check-floorplan-bad pin-list-bad eco-src-bad eco-bench lp-src-bad lp-bench lp-ci-flow compact-pin-list \
-	compact-pin-list-bad cp-bench cp-ci-flow check-floorplan-compact-bad cp-ci-spares checkout-unchanged-bad \
+	compact-pin-list-bad cp-bench cp-ci-flow check-floorplan-compact-bad cp-ci-spares checkout-unchanged-bad top-metal2-bad \
 	checkout-unchanged
 
 ci:
@@ -56,7 +56,7 @@ FINAL_VARIANT = eco
 FINAL_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/$(FINAL_VARIANT)
 SIGNOFF_OUT ?= build/signoff/full
 FINAL_CHECKS = pin-list signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
-	check-floorplan views peak checkout-unchanged
+	check-floorplan views peak top-metal2 checkout-unchanged
 # Releases 1.1 and 1.2 keep the leaf buffer that the balance step left without a load when it joined u_rfifo's BIST
 # clock pin to its functional one, so their targets let that one cell pass the clock-tree check.
 UNLOADED_KNOWN = clkbuf_1_0__f_clock_tap_channel_0_1_out

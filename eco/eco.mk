@@ -74,7 +74,7 @@ $(ECO_RESULTS_DIR)/6_final.gds: $(ECO_START_RESULTS)/6_final.odb eco/$(ECO_NAME)
 ECO_CONFIG = signoff/meilen_bd_$(ECO_NAME).toml
 ECO_SIGNOFF_OUT = build/signoff/$(ECO_NAME)
 ECO_CHECKS = pin-list eco-signoff-run scan-shift bist-netlist xprop-netlist clock-tree macro-pins current-density latency \
-	check-floorplan views eco-paths eco-image eco-peak checkout-unchanged
+	check-floorplan views eco-paths eco-image eco-peak top-metal2 checkout-unchanged
 ECO_ENV = FINAL_RESULTS=$(ECO_RESULTS_DIR) FINAL_ODB=$(ECO_RESULTS_DIR)/6_final.odb CTS_ODB=$(ECO_RESULTS_DIR)/6_final.odb \
 	PLACED_ODB=$(ECO_RESULTS_DIR)/6_final.odb \
 	FLOORPLAN_REGION_ODB=$(FLOW_WORK)/results/ihp-sg13g2/meilen_bd/base/3_place.odb SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \

@@ -14,7 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid, fed from the pad ring
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.5 -connect_to_pads
+# The ring's two TopMetal2 sides are 10 um lines that run the core's width side by side, so they stand 5.0 um apart, the
+# kit's space beside a line wider than 5.0 um over a run of more than 50 um (TM2.bR). TopMetal1 has no such rule.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {3.0 5.0} -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # Release 2.0 keeps 75.6 um both ways. Releases 1.1 and 3.0 set vertical pitches that end their straps 13.6 um from both
 # core edges (PDN_PITCH_VERTICAL and PDN_PITCH_HORIZONTAL, flow/config.mk).

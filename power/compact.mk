@@ -28,7 +28,7 @@ compact-chip: compact-route
 # whole build of release 3.0 and its checks
 CP_CHECKS = pin-list compact-pin-list cp-spare-table cp-signoff-run spare-cells spare-cells-bad scan-shift bist-netlist \
 	xprop-netlist clock-tree macro-pins \
-	current-density cp-corner-fast cp-corner-slow cp-corner-power cp-peak latency check-floorplan views checkout-unchanged
+	current-density cp-corner-fast cp-corner-slow cp-corner-power cp-peak latency check-floorplan views top-metal2 checkout-unchanged
 CP_ENV = FLOW_VARIANT=$(CP_VARIANT) FINAL_RESULTS=$(CP_RESULTS) FINAL_ODB=$(CP_RESULTS)/6_final.odb \
 	CTS_ODB=$(CP_RESULTS)/6_final.odb FLOORPLAN_REGION_ODB=$(CP_PLACE_RESULTS)/3_place.odb FLOORPLAN_BARS=compact \
 	SIGNOFF_OUT=$(CP_SIGNOFF_OUT) CLOCK_SPEF_DIR=$(CURDIR)/$(CP_SIGNOFF_OUT)/parasitics \

@@ -28,7 +28,7 @@ low-power-chip: low-power-route
 LP_CHECKS = pin-list lp-signoff-run scan-shift scan-shift-gate-bad bist-netlist xprop-netlist clock-tree \
 	clock-tree-gate-bad clock-tree-parasitics-bad clock-tree-unloaded-bad macro-pins current-density lp-corner-fast \
 	lp-corner-slow lp-corner-power lp-corner-power-bad lp-peak-typ lp-peak-fast lp-peak-power lp-peak-power-bad \
-	latency check-floorplan views checkout-unchanged
+	latency check-floorplan views top-metal2 checkout-unchanged
 # The tree builder hung u_rfifo's A_CLK and A_BIST_CLK on two leaf buffers of tap channel_0_1, and the balance step
 # joined A_BIST_CLK to A_CLK's net, which left the other leaf buffer with no load. Release 2.0's layout keeps it, so its
 # targets alone let this one cell pass the clock-tree check's unloaded cell test.

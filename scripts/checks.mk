@@ -112,3 +112,22 @@ checkout-unchanged:
 
 checkout-unchanged-bad:
 	! $(MAKE) --no-print-directory checkout-unchanged CHECKOUT_BEFORE=tests/cases/checkout_status_other.txt
+
+# TopMetal2 space beside a wide line (the kit's TM2.bR) on the streamed chip, which sign-off's decks do not report
+TOP_METAL2_GDS ?= $(FINAL_RESULTS)/meilen_bd_chip.gds
+
+.PHONY: top-metal2 top-metal2-bad
+
+top-metal2:
+	python3 scripts/check_top_metal2.py $(TOP_METAL2_GDS) meilen_bd $(CHECK_WORK)/top_metal2
+
+# The case has two places that break the rule and three pairs that keep it (tests/cases/top_metal2_case.py).
+top-metal2-bad:
+	mkdir -p $(CHECK_WORK)
+	klayout -b -r tests/cases/top_metal2_case.py -rd output=$(CHECK_WORK)/top_metal2_case.gds
+	! python3 scripts/check_top_metal2.py $(CHECK_WORK)/top_metal2_case.gds top_metal2_case $(CHECK_WORK)/top_metal2_bad \
+		> $(CHECK_WORK)/top_metal2_bad.log 2>&1
+	cat $(CHECK_WORK)/top_metal2_bad.log
+	grep -q "^TM2.bR place: centre (50.00, 11.50) um" $(CHECK_WORK)/top_metal2_bad.log
+	grep -q "^TM2.bR place: centre (850.00, 11.50) um" $(CHECK_WORK)/top_metal2_bad.log
+	grep -q "^FAIL: TM2.bR at 2 places in top_metal2_case$$" $(CHECK_WORK)/top_metal2_bad.log
