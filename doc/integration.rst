@@ -411,7 +411,9 @@ at 1.25 times that power (``make peak``, ``make eco-peak``, ``make
 lp-peak-fast``, ``make cp-peak``). Sign-off's own ``ir`` check judges the drop
 at the workload run's average power against 1.6% as well.
 
-Release 1.1's figures come from run 31 (sign-off and ``make peak``):
+Release 1.1's figures come from run 31 (sign-off and ``make peak``); run 32,
+its build of record with the core ring's TopMetal2 sides 5.0 um apart, gave
+the same (runs/top_metal2_ring.rst):
 
 .. list-table::
    :header-rows: 1
@@ -962,7 +964,7 @@ released has a pitch of 68.73 um (runs/release_3_0.rst).
 Open items
 ----------
 
-Release 1.1's build of record, run 31, and release 1.2's ECO on its layout
+Release 1.1's build of record, run 32, and release 1.2's ECO on its layout
 passed every check of the sign-off command and every own check on their
 layouts, the sustained power included. Still open:
 

@@ -7,7 +7,9 @@ Layout checks
 The sign-off command judges timing, the grid and the layout of meilen-bd, but
 four targets of the specification lie outside it: the core clock tree's
 insertion delay and skew, the macros' pin rules, the supply current density
-and the pin list. Each is a make target that reads the database in a fresh
+and the pin list. Its run of the kit's decks does not report one of the kit's
+rules, TM2.bR (TopMetal2 space beside a wide line), which ``top-metal2``
+checks on the streamed chip. Each is a make target that reads the database in a fresh
 session and exits non-zero on a miss, on a missing or empty input, and on a
 line it cannot parse. Each also has a ``-bad`` target that runs it on a bad
 input from ``tests/cases`` and succeeds only when the check fails with the
@@ -42,6 +44,11 @@ expected message.
      - sides, ``smp_clk`` in the middle of the west group, ``clk`` in the
        south side's east corner slot, 37 signal and 20 supply pads, every
        row as committed
+   * - ``top-metal2``
+     - ``meilen_bd_chip.gds`` of the release (``TOP_METAL2_GDS``), TopMetal2
+       (134/0) and IND (27/0) of cell ``meilen_bd``
+     - 5.0 um between TopMetal2 edges that face each other over a run of more
+       than 50 um where one bounds a part wider than 5.0 um (TM2.bR)
 
 Clock tree
 ~~~~~~~~~~
@@ -175,6 +182,38 @@ layout that passes the other tests.
 The bad cases swap ``u_pad_clk`` with ``u_pad_iovss_south``, which takes the
 clock out of the corner slot, and compare the layout with a list whose
 ``spi_miso`` drive reads 16 mA (``tests/cases/pin_list_miso_drive.csv``).
+
+TopMetal2 space
+~~~~~~~~~~~~~~~
+
+The kit's rule TM2.bR (IHP SG13G2 design rules, section 5.25) asks for 5.0 um
+between TopMetal2 lines where one of them is wider than 5.0 um and they run
+side by side for more than 50 um. ``scripts/top_metal2_space.drc`` (KLayout,
+flat) merges the TopMetal2 of the top cell and its cells, leaves out IND
+regions, finds the parts wider than 5.0 um by sizing in by 2.5 um and out
+again, and holds each stretch of boundary that such a part shares with the
+metal against every edge of the metal, with the projection metric and a
+projected run of more than 50 um. Each merged gap is one place, printed with
+its centre. ``scripts/check_top_metal2.py`` runs it and fails on any place, on
+a layout with no TopMetal2 in the cell, on a missing or unparsed count, on a
+report whose markers differ from the count, on a KLayout error and after 30
+minutes.
+
+The kit's deck runs TM2.bR as a separation between the metal and its own wide
+part, and the flow's maximal deck in a like way; on a case of two 10 um lines
+3 um apart over 100 um both report nothing, so this check is written on edges
+instead. On a layout of the floorplan's TopMetal2 supply wires alone (ring,
+straps and pad connections, without the pads' own metal), drawn with the
+ring's TopMetal2 sides 3.0 um apart as before ``9bd1dbe``, it finds the two places at
+(973.44, 346.88) and (973.44, 2465.44) um, the gaps between the ring's south
+and north sides, and none with the sides 5.0 um apart.
+
+``top-metal2-bad`` writes ``tests/cases/top_metal2_case.py``'s layout: two
+10 um lines 3.0 um apart over 100 um and a 10 um and a 2.2 um line 3.0 um apart
+over 100 um, which break the rule, and 10 um lines 5.0 um apart, 2.2 um lines
+3.0 um apart, and 10 um lines 3.0 um apart over 40 um, which keep it. It
+passes only when the check fails with exactly the two places, at (50.00,
+11.50) and (850.00, 11.50) um.
 
 Checkout
 --------

@@ -576,6 +576,11 @@ judges the drop at the workload run's average power against 1.6%. The adder
 trees need Metal2 to Metal5 tracks, so strap width and pitch over the
 correlator are chosen from the measured current.
 
+The ring's sides are 10 um wide and 4.5 um outside the core. Its TopMetal1
+sides stand 3.0 um apart and its TopMetal2 sides 5.0 um apart, since the kit
+asks for 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more
+than 50 um (TM2.bR), and the ring's TopMetal2 sides run the core's width.
+
 Release 1.1's straps are 2.2 um wide. The vertical ones stand 54.57 um apart
 on each net (23 VSS and 22 VDD) and end 13.6 um from both core edges, and the
 horizontal ones 75.6 um apart. At 75.6 um both ways, release 1.1's first

@@ -404,3 +404,38 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - 0
      - 0
      - 795,242 (routed)
+   * - :doc:`top_metal2_ring`, run 32 (clean checkout of ``9bd1dbe``, 8 threads), release 1.1
+     - GDS; ``SIGNOFF PASS meilen_bd: 29 passed`` with the record written, rows unchanged; own checks 14 of 14, TM2.bR
+       at no place; figures equal to run 31's
+     - +0.197
+     - 0
+     - +0.046 (func), +0.038 (scan_shift)
+     - 0
+     - 0
+     - 794,988 (routed)
+   * - :doc:`top_metal2_ring`, run 32, release 1.2 (ECO at ``9bd1dbe``, 6 threads, same checkout)
+     - running when this row was written
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - :doc:`top_metal2_ring`, run 33 (clean checkout of ``9bd1dbe``, 6 threads), release 2.0
+     - GDS; ``SIGNOFF PASS meilen_bd-low_power: 29 passed`` with the record written, rows unchanged; own checks 25 of
+       25, TM2.bR at no place; figures equal to run 20's
+     - +0.063
+     - 0
+     - +0.045 (func), +0.016 (scan_shift)
+     - 0
+     - 0
+     - as run 20
+   * - :doc:`top_metal2_ring`, run 34 (clean checkout of ``9bd1dbe``, 6 threads), release 3.0
+     - GDS; ``SIGNOFF PASS meilen_bd-compact: 29 passed`` with the record written, rows unchanged; own checks 21 of 21,
+       TM2.bR at no place; figures equal to run 26's; release run ``SIGNOFF PASS meilen_bd-compact: 30 passed``
+     - +0.076
+     - 0
+     - +0.084 (func), +0.067 (scan_shift)
+     - 0
+     - 0
+     - 762,012 (spares included)
