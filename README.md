@@ -243,8 +243,6 @@ Closed in this round:
   The kit's deck and the flow's maximal deck report nothing on two 10 um
   lines 3.0 um apart, so sign-off, which runs the kit's decks, does not see
   the rule; the own check stands in for it (runs/top_metal2_ring.rst).
-- Release 1.2 is now built from one commit in one checkout end to end (run
-  32), which closes the earlier item of its build at two commits.
 
 Earlier rounds (runs/closing_runs.rst, runs/closure_by_class.rst,
 runs/release_3_0.rst, runs/peak_load_release_1_1.rst) closed setup and hold
@@ -279,6 +277,11 @@ Open:
   no load in releases 1.1, 1.2 and 2.0, listed by their targets as a known
   exception; release 1.1's present layout has it too.
 - No ATPG and no capture pattern exist; only scan shift is tested.
+- Release 1.2's build of record came from one checkout at two commits
+  (run 31: release 1.1's stages and the ECO's synthesis at `71760b0`, the
+  rest at `44bb500`, which changes only the ECO script). Run 32's `make
+  eco-signoff`, in a clean checkout of one commit, was running when this was
+  written.
 - In release 1.2's `[frozen]` table the one `except` is the new register,
   which is a new sink of the clock tree. The fill removed under the new cells
   needs no entry, since the check does not count fill, and an entry for it
