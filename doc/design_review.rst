@@ -457,4 +457,6 @@ Where that test or run does not exist yet, the last column says so.
        apart and a wider sample history channel, release 1.1's layout
        (runs 29 and 31) passes at 73.9%, and release 1.2's ECO on it (run
        31) at 73.9% with 133.79 mW (record Releases 1.1 and 1.2 at
-       sustained 100 Msps).
+       sustained 100 Msps). With the core ring's TopMetal2 sides 5.0 um
+       apart (run 32) both pass at 74.0% (record TopMetal2 space at the core
+       ring).

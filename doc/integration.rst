@@ -411,9 +411,13 @@ at 1.25 times that power (``make peak``, ``make eco-peak``, ``make
 lp-peak-fast``, ``make cp-peak``). Sign-off's own ``ir`` check judges the drop
 at the workload run's average power against 1.6% as well.
 
-Release 1.1's figures come from run 31 (sign-off and ``make peak``); run 32,
-its build of record with the core ring's TopMetal2 sides 5.0 um apart, gave
-the same (runs/top_metal2_ring.rst):
+Release 1.1's figures come from run 32 (sign-off and ``make peak``), its
+build of record with the core ring's TopMetal2 sides 5.0 um apart
+(runs/top_metal2_ring.rst). Run 31, with the sides 3.0 um apart, gave the
+same but for VDD at 1.25 times the fast sustained power: 73.9% of the bar and
+13.43 mV of drop.
+
+
 
 .. list-table::
    :header-rows: 1
@@ -433,11 +437,11 @@ the same (runs/top_metal2_ring.rst):
    * - Sustained 100 Msps, fast
      - 133.78 mW
      - 0.81% (10.8 mV); at 1.25 times 1.02% (VDD), 0.89% (VSS)
-     - 73.9% (VDD Metal1 between the ring and the core's west edge; VSS 71.8%)
+     - 74.0% (VDD Metal1 between the ring and the core's west edge; VSS 71.8%)
 
-Release 1.2's ECO on that layout (run 31) gives the same figures within
+Release 1.2's ECO on that layout (run 32) gives the same figures within
 0.01 mW: 88.30 mW at the workload and 107.55 mW and 133.79 mW at sustained
-100 Msps, with the same worst items, 73.9% (VDD) and 71.8% (VSS) of the bar
+100 Msps, with the same worst items, 74.0% (VDD) and 71.8% (VSS) of the bar
 and a drop of 1.02% and 0.89% at 1.25 times. Release 1.1's
 first layout, with vertical straps 75.6 um apart (run 14, rebuilt in run 27),
 put a VSS Metal1 rail at 112.9% of the bar at its fast sustained 133.23 mW;

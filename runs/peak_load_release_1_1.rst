@@ -376,6 +376,9 @@ from this build: the new cells and the pins that they join
 (``meilen_bd_skip_empty_region_0.png`` to ``_7.png``, ``make eco-image``),
 and the drop and current at the workload and, as
 ``meilen_bd_peak_fast_*.png``, at 1.25 times the fast sustained power.
+Since run 32 the drop and current maps in ``runs/skip_empty/`` and
+``runs/`` are that run's, which differ only along the core ring
+(runs/top_metal2_ring.rst).
 
 ``signoff run signoff/meilen_bd_skip_empty.toml -j 4 --release --out
 build/signoff/release_1_2`` on that build, in the second checkout at
@@ -386,3 +389,6 @@ build/signoff/release_1_2`` on that build, in the second checkout at
     SIGNOFF PASS meilen_bd-skip_empty: 31 passed; not applicable: lock, levels, faults
 
 Release 1.2 is therefore commit ``44bb500`` with the ECO layout of run 31.
+Since run 32 releases 1.1 and 1.2 are commit ``9bd1dbe`` with that run's
+layouts, with the core ring's TopMetal2 sides 5.0 um apart
+(:doc:`top_metal2_ring`).

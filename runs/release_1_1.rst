@@ -4,7 +4,9 @@ Release 1.1
 Release 1.1's first layout was that of run 14 (:doc:`closing_runs`), built
 by one ``make signoff`` from a clean checkout of commit ``f00f64d``. It is
 replaced by the layout of run 31, since its grid fails the current bar at
-sustained 100 Msps (:doc:`peak_load_release_1_1`). On run 14's build, after
+sustained 100 Msps (:doc:`peak_load_release_1_1`), and that one by run 32's
+at ``9bd1dbe``, with the core ring's TopMetal2 sides 5.0 um apart
+(:doc:`top_metal2_ring`). On run 14's build, after
 its ``make signoff``, the release run was::
 
    signoff run signoff/meilen_bd.toml -j 8 -D results=build/flow/results/ihp-sg13g2/meilen_bd/eco \

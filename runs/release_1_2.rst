@@ -6,7 +6,8 @@ the ECO layout of run 15 (:doc:`eco_skip_empty`), built by ``make
 eco-signoff`` at commit ``bd88cc3`` in the checkout where run 15 had rebuilt
 release 1.1. It is replaced by the ECO on release 1.1's new layout, run 31
 (:doc:`peak_load_release_1_1`), since release 1.1's first grid fails the
-current bar at sustained 100 Msps. On run 15's build, after the ECO's
+current bar at sustained 100 Msps, and that one by run 32's ECO at
+``9bd1dbe`` (:doc:`top_metal2_ring`). On run 15's build, after the ECO's
 sign-off run and own checks, the release run was::
 
    signoff run signoff/meilen_bd_skip_empty.toml -j 6 --out build/signoff/release_1_2 --release

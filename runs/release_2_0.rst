@@ -1,8 +1,10 @@
 Release 2.0
 ===========
 
-Release 2.0 is release 1.2's function laid out afresh for power, from commit
-``8dcbb6d`` with the layout of run 20. Its goal was sign-off's ``power_mw``
+Release 2.0 is release 1.2's function laid out afresh for power, first from
+commit ``8dcbb6d`` with the layout of run 20, and since run 33 from commit
+``9bd1dbe`` with the core ring's TopMetal2 sides 5.0 um apart
+(:doc:`top_metal2_ring`). Its goal was sign-off's ``power_mw``
 at the workload of at most 80.0 mW, with every other target as for release
 1.1. Sign-off measured 62.36 mW.
 

@@ -423,7 +423,8 @@ The worst items are now the two Metal1 rails' ends between the core ring and
 the core's west edge, which carry the current of the westmost cells of their
 rows into the ring, and the VSS rail beside the strap at x 372 um, 101.3% in
 run 23, is no longer among them (``runs/compact/meilen_bd_peak_fast_current_VSS.png``,
-``make cp-peak``'s map of the VSS net). The drop at 1.25 times is 0.77% on VDD and 0.69% on VSS, against the bar of 2%.
+``make cp-peak``'s map of the VSS net; since run 34 that run's map, which
+differs only along the core ring, runs/top_metal2_ring.rst). The drop at 1.25 times is 0.77% on VDD and 0.69% on VSS, against the bar of 2%.
 
 Release run
 -----------
@@ -438,4 +439,5 @@ build, in a third checkout (``0d8efd9``, with the record rows), from 03:39 to
     SIGNOFF PASS meilen_bd-compact: 30 passed; not applicable: lock, frozen, levels, faults
 
 Release 3.0 is therefore commit ``62ee192`` with the layout of run 26, and its
-record is commit ``0d8efd9``.
+record is commit ``0d8efd9``. Since run 34 it is commit ``9bd1dbe``, with the core ring's
+TopMetal2 sides 5.0 um apart and the same record (:doc:`top_metal2_ring`).

@@ -406,7 +406,8 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - 795,242 (routed)
    * - :doc:`top_metal2_ring`, run 32 (clean checkout of ``9bd1dbe``, 8 threads), release 1.1
      - GDS; ``SIGNOFF PASS meilen_bd: 29 passed`` with the record written, rows unchanged; own checks 14 of 14, TM2.bR
-       at no place; figures equal to run 31's
+       at no place; figures as run 31's but VDD at 1.25 times the fast sustained power (74.0% of the bar, was
+       73.9%); release run ``SIGNOFF PASS meilen_bd: 30 passed``
      - +0.197
      - 0
      - +0.046 (func), +0.038 (scan_shift)
@@ -414,16 +415,19 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - 0
      - 794,988 (routed)
    * - :doc:`top_metal2_ring`, run 32, release 1.2 (ECO at ``9bd1dbe``, 6 threads, same checkout)
-     - running when this row was written
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
+     - GDS; ``SIGNOFF PASS meilen_bd-skip_empty: 30 passed`` with the record written, rows unchanged; own checks 16
+       of 16, TM2.bR at no place; figures as run 31's ECO at ``44bb500`` but 74.0% on VDD at peak (was 73.9%);
+       release run ``SIGNOFF PASS meilen_bd-skip_empty: 31 passed``
+     - +0.157
+     - 0
+     - +0.047 (func), +0.038 (scan_shift)
+     - 0
+     - 0
+     - 795,242 (routed)
    * - :doc:`top_metal2_ring`, run 33 (clean checkout of ``9bd1dbe``, 6 threads), release 2.0
      - GDS; ``SIGNOFF PASS meilen_bd-low_power: 29 passed`` with the record written, rows unchanged; own checks 25 of
-       25, TM2.bR at no place; figures equal to run 20's
+       25, TM2.bR at no place; figures as run 20's but 69.6% on VDD at peak (was 69.5%); release run ``SIGNOFF PASS
+       meilen_bd-low_power: 30 passed``
      - +0.063
      - 0
      - +0.045 (func), +0.016 (scan_shift)
@@ -432,7 +436,7 @@ routed. The figures of runs 5 to 16 and of the ECO trials are sign-off's.
      - as run 20
    * - :doc:`top_metal2_ring`, run 34 (clean checkout of ``9bd1dbe``, 6 threads), release 3.0
      - GDS; ``SIGNOFF PASS meilen_bd-compact: 29 passed`` with the record written, rows unchanged; own checks 21 of 21,
-       TM2.bR at no place; figures equal to run 26's; release run ``SIGNOFF PASS meilen_bd-compact: 30 passed``
+       TM2.bR at no place; figures as run 26's (VDD drop at peak 10.23 mV, was 10.22 mV); release run ``SIGNOFF PASS meilen_bd-compact: 30 passed``
      - +0.076
      - 0
      - +0.084 (func), +0.067 (scan_shift)

@@ -41,8 +41,8 @@ The change
 on TopMetal1 as before and 5.0 um on TopMetal2. The inner lines stay 4.5 um
 outside the core and the outer TopMetal2 lines move 2.0 um out, to
 y = 333.38 to 343.38 um on the south side (13.38 um from the pad cells' inner
-edge at 320 um) and 2,468.94 to 2,478.94 um on the north side. Nothing inside
-the core moves. Every release uses this grid script, so all four were built
+edge at 320 um) and 2,468.94 to 2,478.94 um on the north side. The change
+touches nothing inside the core. Every release uses this grid script, so all four were built
 again. The same commit adds ``top-metal2`` to each release's own checks
 and ``top-metal2-bad`` to CI; ``481b496`` lists KLayout among the tools
 that CI needs.
@@ -55,7 +55,8 @@ empty folder, started together at 08:00 UTC with ``SIGNOFF_THREADS=4`` and
 ``SIGNOFF_RECORD=--record``:
 
 - run 32: ``make signoff`` at 8 threads (release 1.1, ended 10:35 UTC), then
-  ``make eco-signoff`` at 6 threads in the same checkout (release 1.2);
+  ``make eco-signoff`` at 6 threads in the same checkout (release 1.2, ended
+  12:01 UTC);
 - run 33: ``make low-power-signoff`` at 6 threads (release 2.0);
 - run 34: ``make compact-signoff`` at 6 threads (release 3.0, ended 10:28 UTC).
 
@@ -64,7 +65,38 @@ same byte for byte as the committed rows (``git status`` showed no change in
 any of the three checkouts). The ECO rounds stopped at the same figures as
 before (release 1.1: +0.197 ns slow setup at ``u_core/u_est/record[31]``,
 +0.046 ns fast hold), release 3.0's spare table matched the committed one,
-and the own checks gave the same figures as the builds of record.
+and sign-off's slack, power, drop and skew figures are those of the earlier
+builds (run 31 for releases 1.1 and 1.2, runs 20 and 26 for 2.0, run 26 for
+3.0). The own checks gave the same figures but on VDD at 1.25 times the fast
+sustained power, where the outer TopMetal2 line of the ring now lies 2 um
+further out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Item
+     - Before
+     - Runs 32 to 34
+   * - 1.1 and 1.2
+     - VDD worst current (Metal1 at 346.26, 774.90)
+     - 73.9%
+     - 74.0%
+   * - 1.1
+     - VDD drop at 1.25 times
+     - 13.43 mV
+     - 13.44 mV
+   * - 2.0
+     - VDD worst current (Metal1 at 346.18, 782.46), drop at 1.25 times
+     - 69.5%, 11.41 mV
+     - 69.6%, 11.42 mV
+   * - 3.0
+     - VDD drop at 1.25 times
+     - 10.22 mV
+     - 10.23 mV
+
+The worst of each release at 1.25 times is as before: releases 1.1 and 1.2
+on VDD (74.0%), release 2.0 on VSS (71.8%) and release 3.0 on VSS (93.5%).
 
 .. list-table::
    :header-rows: 1
@@ -75,14 +107,19 @@ and the own checks gave the same figures as the builds of record.
      - ``top-metal2``
    * - 1.1 (run 32)
      - ``SIGNOFF PASS meilen_bd: 29 passed`` with the record written
-     - 14 of 14; ``make peak`` 107.54 mW typical, 133.78 mW fast, 73.9% (VDD)
+     - 14 of 14; ``make peak`` 107.54 mW typical, 133.78 mW fast, 74.0% (VDD)
        and 71.8% (VSS) of the current bar and 1.02% drop at 1.25 times the
        fast figure
      - 0 places (332 TopMetal2 polygons, 251 wide parts)
    * - 1.2 (run 32)
-     - running when this was written
-     - not yet run
-     - not yet run
+     - ``SIGNOFF PASS meilen_bd-skip_empty: 30 passed`` with the record
+       written; 13 cells added, none moved, removed or resized, 70 nets
+       rerouted
+     - 16 of 16; worst paths through the new cells +0.413 ns setup and
+       +0.276 ns hold; ``make eco-peak`` 107.55 mW typical, 133.79 mW fast,
+       74.0% and 71.8% of the current bar and 1.02% and 0.89% drop at 1.25
+       times the fast figure
+     - 0 places (332 TopMetal2 polygons, 251 wide parts)
    * - 2.0 (run 33)
      - ``SIGNOFF PASS meilen_bd-low_power: 29 passed`` with the record written
      - 25 of 25; ``make lp-peak-typ`` and ``lp-peak-fast`` 85.05 mW and
@@ -114,6 +151,11 @@ checkout, and compared the record with the committed rows:
        build/signoff/release_1_1`` on run 32's build
      - 10:39 to 11:08
      - ``SIGNOFF PASS meilen_bd: 30 passed``, record 19 of 19
+   * - 1.2
+     - ``signoff run signoff/meilen_bd_skip_empty.toml -j 6 --release --out
+       build/signoff/release_1_2`` on run 32's build, after its own checks
+     - 12:00 to 12:25
+     - ``SIGNOFF PASS meilen_bd-skip_empty: 31 passed``, record 19 of 19
    * - 2.0
      - ``signoff run signoff/meilen_bd_low_power.toml -j 4 --release --out
        build/signoff/release_2_0`` on run 33's build
@@ -128,13 +170,14 @@ checkout, and compared the record with the committed rows:
 Pictures
 --------
 
-The drop and current maps under ``runs/``, ``runs/low_power/`` and
-``runs/compact/`` now come from runs 32, 33 and 34. They differ from the
-earlier ones only along the ring (ImageMagick ``compare -metric AE`` counted
-3,972 and 48 pixels on release 1.1's VDD and VSS current maps at the workload,
-for example), and their worst items are the same. The unit and route pictures
-of release 1.1, made again from run 32's final database, are the same pixel
-for pixel and were left as they were.
+The drop and current maps under ``runs/``, ``runs/skip_empty/``,
+``runs/low_power/`` and ``runs/compact/`` now come from runs 32, 33 and 34.
+They differ from the earlier ones only along the ring (ImageMagick ``compare
+-metric AE`` counted 3,972 and 48 pixels on release 1.1's VDD and VSS current
+maps at the workload, for example), and their worst items are the same. The
+unit and route pictures of release 1.1, made again from run 32's final
+database, and release 1.2's region pictures (``make eco-image``) are the same
+pixel for pixel and were left as they were.
 
 CI
 --

@@ -34,7 +34,8 @@ wider than 5.0 um over a run of more than 50 um (TM2.bR). Sign-off's run of
 the kit's decks does not report that rule. Commit `9bd1dbe` sets the ring's
 TopMetal2 sides 5.0 um apart, and the own check `make top-metal2` runs the
 rule on each release's streamed chip (runs/top_metal2_ring.rst; Sign-off
-checks, section TopMetal2 space). Nothing inside the core moved.
+checks, section TopMetal2 space). The change touches only the ring, and
+the builds inside the core gave the same timing, records and layout pictures.
 
 Runs 32 to 34 are three clean checkouts of `9bd1dbe`, started together with
 `SIGNOFF_THREADS=4 SIGNOFF_RECORD=--record`:
@@ -45,9 +46,15 @@ Runs 32 to 34 are three clean checkouts of `9bd1dbe`, started together with
   clock tree, macro pins, current density, latency, floorplan, views, `make
   peak`, `make top-metal2`, checkout unchanged). At sustained 100 Msps it
   draws 107.54 mW typical and 133.78 mW fast, and at 1.25 times the fast
-  figure its worst current is 73.9% of the bar and its drop 1.02%.
+  figure its worst current is 74.0% of the bar and its drop 1.02%.
 - Release 1.2, run 32's `make eco-signoff` at 6 threads in the same
-  checkout: running when this was written; its result is not yet recorded.
+  checkout, after release 1.1's checks: `SIGNOFF PASS meilen_bd-skip_empty:
+  30 passed` with its record written, own checks 16 of 16 (release 1.1's,
+  with the worst paths through the new cells, their picture and `make
+  eco-peak` in place of `make peak`). The ECO added 13 cells and moved,
+  removed and resized none, with 70 nets rerouted; at sustained 100 Msps
+  release 1.2 draws 107.55 mW typical and 133.79 mW fast, 74.0% of the
+  current bar and 1.02% drop at 1.25 times the fast figure.
 - Release 2.0, run 33, `make low-power-signoff` at 6 threads: `SIGNOFF PASS
   meilen_bd-low_power: 29 passed` with its record written, own checks 25 of
   25.
@@ -55,7 +62,11 @@ Runs 32 to 34 are three clean checkouts of `9bd1dbe`, started together with
   meilen_bd-compact: 29 passed` with its record written, own checks 21 of 21.
 
 Each record came out byte for byte as the rows already committed, and every
-own check's figure is the same as on the builds before: run 31 for releases
+own check's figure is the same as on the builds before, but for the VDD
+grid at 1.25 times the fast sustained power, where the current rose by at
+most 0.1 point of the bar (releases 1.1 and 1.2: 74.0% against 73.9%;
+release 2.0: 69.6% against 69.5%, its worst is VSS at 71.8%) and the drop by
+0.01 mV. The builds before are run 31 for releases
 1.1 and 1.2 (commits `71760b0` and `44bb500`, runs/peak_load_release_1_1.rst),
 run 20 for release 2.0 (`8dcbb6d`, rebuilt with the same figures in runs 23
 and 26) and run 26 for release 3.0 (`62ee192`, runs/release_3_0.rst). The
@@ -95,7 +106,7 @@ The RTL is now locked, and release 1.2's RTL change lives only in
 | Port budgets, port skew | sample 1.0/4.5 ns, report 6.5 ns, SPI 40%, skew 1.2 ns | met, port skew 0.88 ns | met, port skew 0.88 ns | met, port skew 0.87 ns | met, port skew 0.91 ns |
 | Clock slew | 150 ps at typical | 48 ps | 48 ps | 107 ps | 95 ps |
 | Static IR drop | 1.6% at the workload's power | 0.67% (8.0 mV) at 88.29 mW typical; 0.81% at the fast corner's sustained 133.78 mW, 1.02% at 1.25 times that (bar 2%) | 0.67% (8.0 mV) at 88.30 mW typical; 0.81% at the fast corner's sustained 133.79 mW, 1.02% at 1.25 times that | 0.52% (6.2 mV) at 62.36 mW typical; 0.53% at the fast corner's 77.08 mW, 0.52% at the slow corner's 50.29 mW | 0.46% (5.5 mV) at 60.87 mW typical; 0.47% at the fast corner's 75.21 mW, 0.46% at the slow corner's 49.11 mW; 0.62% at the fast corner's sustained 104.05 mW |
-| Current density | under 70% of the DC limit at 1.25 times | worst 55.5% of that bar at the workload; 73.9% at 1.25 times the fast corner's sustained power (VDD Metal1 rail, `make peak`) | worst 55.5% of the bar at the workload; 73.9% at 1.25 times the fast corner's sustained power (VDD Metal1 rail, `make eco-peak`) | worst 40.1% of the bar (VSS Metal1 rail); 45.0% and 36.2% at 1.25 times the fast and slow corners' own power; 71.8% at 1.25 times the fast corner's sustained 105.63 mW | worst 59.1% of the bar (VDD Metal1 rail); 66.0% and 53.4% at 1.25 times the fast and slow corners' own power; 93.5% at 1.25 times the fast corner's sustained power (`make cp-peak`) |
+| Current density | under 70% of the DC limit at 1.25 times | worst 55.5% of that bar at the workload; 74.0% at 1.25 times the fast corner's sustained power (VDD Metal1 rail, `make peak`; 73.9% in run 31) | worst 55.5% of the bar at the workload; 74.0% at 1.25 times the fast corner's sustained power (VDD Metal1 rail, `make eco-peak`) | worst 40.1% of the bar (VSS Metal1 rail); 45.0% and 36.2% at 1.25 times the fast and slow corners' own power; 71.8% at 1.25 times the fast corner's sustained 105.63 mW | worst 59.1% of the bar (VDD Metal1 rail); 66.0% and 53.4% at 1.25 times the fast and slow corners' own power; 93.5% at 1.25 times the fast corner's sustained power (`make cp-peak`) |
 | DRC, LVS | clean | 0 markers, LVS clean, 0 router violations; TM2.bR at no place (`make top-metal2`) | 0 markers, LVS clean, 0 router violations; TM2.bR at no place | 0 markers, LVS clean, 0 router violations; TM2.bR at no place | 0 markers, LVS clean, 0 router violations; TM2.bR at no place |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 (default draw); 29 of 30, 17 of 20 (`--seed 2`), 27 of 30, 17 of 20 (`--seed 1`), 30 of 30, 18 of 20 (`--seed 3`) on `ba9a6af` with run `bist_faults` | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 (default draw) |
 | Coverage | 90% lines and branches | 99.3% lines, 98.8% branches | 99.3% lines (992 of 999), 98.8% branches (414 of 419) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) | 99.3% lines (995 of 1,002), 98.6% branches (412 of 418) |
@@ -243,6 +254,9 @@ Closed in this round:
   The kit's deck and the flow's maximal deck report nothing on two 10 um
   lines 3.0 um apart, so sign-off, which runs the kit's decks, does not see
   the rule; the own check stands in for it (runs/top_metal2_ring.rst).
+- Release 1.2 is built from one commit in one clean checkout end to end
+  (run 32), where its earlier build of record (run 31) came from two
+  commits.
 
 Earlier rounds (runs/closing_runs.rst, runs/closure_by_class.rst,
 runs/release_3_0.rst, runs/peak_load_release_1_1.rst) closed setup and hold
@@ -255,7 +269,8 @@ and releases 1.1 and 1.2 at sustained 100 Msps: release 1.1's first layout
 failed the current bar there (112.9% on a VSS Metal1 rail, run 27), and its
 present layout has vertical straps 54.57 um apart, a sample history channel
 of 24 rows, and an ECO that sizes for slew and delays the reset
-synchronizers' resets for removal in scan shift (73.9%).
+synchronizers' resets for removal in scan shift (73.9% in run 31, 74.0% in
+run 32).
 
 Open:
 
@@ -277,11 +292,6 @@ Open:
   no load in releases 1.1, 1.2 and 2.0, listed by their targets as a known
   exception; release 1.1's present layout has it too.
 - No ATPG and no capture pattern exist; only scan shift is tested.
-- Release 1.2's build of record came from one checkout at two commits
-  (run 31: release 1.1's stages and the ECO's synthesis at `71760b0`, the
-  rest at `44bb500`, which changes only the ECO script). Run 32's `make
-  eco-signoff`, in a clean checkout of one commit, was running when this was
-  written.
 - In release 1.2's `[frozen]` table the one `except` is the new register,
   which is a new sink of the clock tree. The fill removed under the new cells
   needs no entry, since the check does not count fill, and an entry for it
@@ -296,9 +306,11 @@ Releases:
   are replaced: the first fails the current bar at sustained 100 Msps, and
   both have the ring's TopMetal2 sides 3.0 um apart.
 - Release 1.2 is commit `9bd1dbe` with the ECO layout of run 32 on release
-  1.1's layout, once run 32's `make eco-signoff` has passed; until then the
-  layout of record is run 31's ECO at `44bb500`, with the ring's TopMetal2
-  sides 3.0 um apart.
+  1.1's layout, built end to end in that one clean checkout. Its sign-off run
+  wrote the record (`SIGNOFF PASS meilen_bd-skip_empty: 30 passed`), and
+  `signoff run signoff/meilen_bd_skip_empty.toml -j 6 --release` on that
+  build gave `SIGNOFF PASS meilen_bd-skip_empty: 31 passed` (record 19 of
+  19). Its layouts of runs 15 and 31 are replaced.
 - Release 2.0 is commit `9bd1dbe` with the layout of run 33. Its sign-off
   run wrote the record (`SIGNOFF PASS meilen_bd-low_power: 29 passed`), and
   `signoff run signoff/meilen_bd_low_power.toml -j 4 --release` on run 33's
