@@ -16,7 +16,7 @@ are the two places that break TM2.bR in release 1.1's chip, centred at
 (973.44, 346.88) and (973.44, 2,465.44) um. TopMetal1 has no such rule.
 
 Sign-off's run of the kit's decks on every release passed with no marker.
-Two of the kit's decks were run here on a case of two 10 um TopMetal2 lines
+Two decks were run here on a case of two 10 um TopMetal2 lines
 3.0 um apart over 100 um: the kit's deck ``ihp-sg13g2.drc`` with its
 TopMetal2 table alone and the recommended rules on, and the flow's
 ``sg13g2_maximal.lydrc`` with the density rules off. Neither reported TM2.bR
@@ -42,8 +42,8 @@ on TopMetal1 as before and 5.0 um on TopMetal2. The inner lines stay 4.5 um
 outside the core and the outer TopMetal2 lines move 2.0 um out, to
 y = 333.38 to 343.38 um on the south side (13.38 um from the pad cells' inner
 edge at 320 um) and 2,468.94 to 2,478.94 um on the north side. The change
-touches nothing inside the core. Every release uses this grid script, so all four were built
-again. The same commit adds ``top-metal2`` to each release's own checks
+touches nothing inside the core. Every release uses this grid script, so all
+four were built again. The same commit adds ``top-metal2`` to each release's own checks
 and ``top-metal2-bad`` to CI; ``481b496`` lists KLayout among the tools
 that CI needs.
 
@@ -57,7 +57,7 @@ empty folder, started together at 08:00 UTC with ``SIGNOFF_THREADS=4`` and
 - run 32: ``make signoff`` at 8 threads (release 1.1, ended 10:35 UTC), then
   ``make eco-signoff`` at 6 threads in the same checkout (release 1.2, ended
   12:01 UTC);
-- run 33: ``make low-power-signoff`` at 6 threads (release 2.0);
+- run 33: ``make low-power-signoff`` at 6 threads (release 2.0, ended 10:40 UTC);
 - run 34: ``make compact-signoff`` at 6 threads (release 3.0, ended 10:28 UTC).
 
 Each sign-off run wrote its record, and ``runs/signoff.csv`` came out the
